@@ -142,7 +142,8 @@ to their reset values and leaves everything else alone. A core reset leaves them
 ``enable`` starts and stops only the decay sweep and the scan ops. Events are tracked, and
 evictions produce flush commands, whatever its value.
 
-``DECAY_INTERVAL`` values below 1,024 act as 1,024. ``SCAN_INTERVAL`` values below 32 times the
+``DECAY_INTERVAL`` values below 4,096 act as 4,096, so that a pass (256 op slots in each
+bank) leaves event ops at least three slots in four. ``SCAN_INTERVAL`` values below 32 times the
 bank count act as that minimum (128 with four banks). The registers read back what was written.
 
 The counters (0x10 to 0x16) are kept in the core, are cleared by a core reset, wrap at 2^32, and
@@ -296,18 +297,18 @@ Two events of one port to different banks  Their order is free.
 Resets alone
 ------------
 
-====================  ===========================================================================
-Reset                 What it does
-====================  ===========================================================================
-Core (``rst_n``)      Clears every core flip-flop, discards queued events and records, and zeros
-                      the counters. ``evtN_ready``, ``flush_valid`` and ``hint_valid`` are 0 until
-                      the walk has ended and a fresh configuration has arrived. The ring keeps its
-                      registers and goes on forwarding frames.
-Ring (``ring_rst_n``)  Returns the configuration registers to their reset values, stops the
-                      ring output and drops arriving frames. The core keeps tracking with its old
-                      configuration until the reset values are transferred, then stops the sweep
-                      and scans. The table and the counters are kept.
-====================  ===========================================================================
+=======================  ======================================================================
+Reset                    What it does
+=======================  ======================================================================
+Core (``rst_n``)         Clears every core flip-flop, discards queued events and records, and
+                         zeros the counters. ``evtN_ready``, ``flush_valid`` and ``hint_valid``
+                         are 0 until the walk has ended and a fresh configuration has arrived.
+                         The ring keeps its registers and goes on forwarding frames.
+Ring (``ring_rst_n``)    Returns the configuration registers to their reset values, stops the
+                         ring output and drops arriving frames. The core keeps tracking with its
+                         old configuration until the reset values are transferred, then stops
+                         the sweep and scans. The table and the counters are kept.
+=======================  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
 

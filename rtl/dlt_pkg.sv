@@ -37,7 +37,7 @@ package dlt_pkg;
   localparam logic [SCAN_W-1:0] SCAN_RESET = 16'h0400;
   localparam logic [CNT_W-1:0] COLD_RESET = 6'd1;
   localparam logic [CNT_W-1:0] HOT_RESET = 6'd16;
-  localparam int DECAY_MIN = 1024;
+  localparam int DECAY_MIN = 4096;
 
   // configuration word carried across the crossing
   localparam int CFG_W = 1 + DECAY_W + SCAN_W + 2 * CNT_W;

@@ -1,0 +1,708 @@
+Deneb-DLT specification
+=======================
+
+Deneb-DLT (``dlt``) is the dirty-line and write-intensity tracker of a CXL Type-3 memory
+expander with a flash back tier. It watches the cache controller's read and write hits, keeps a
+64-bit dirty-line mask and two decaying counters for each resident 4 KiB page, and decides which
+dirty pages go back to flash. The block is one flat ASAP7 design timed at 1.0 GHz, with about
+50,000 cells and twelve ``fakeram_256x128`` macros. A second revision, the I/O ECO, is made on the
+routed database of the first.
+
+The ports, the registers and the outcomes that you can observe at them are specified in
+*Deneb-DLT interface*. This specification covers how the block produces them and derives the
+sizes, floorplan, clocks and budgets that the implementation must meet.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Placed in
+     - Function
+   * - Ingress
+     - West strip
+     - Each event port has a two-entry skid buffer whose ready comes from a flop. Steering
+       decodes the bank and moves at most one event into each bank queue per cycle over a
+       broadcast bus along the middle band. When both ports want one bank in the same cycle,
+       that bank's priority bit picks the winner, and the bit changes only on such a contest.
+   * - Bank queue
+     - Tag channel
+     - Four entries per bank, bypassed when empty.
+   * - Bank pipeline
+     - Tag channel and dirty channels
+     - Arbiter, three macros, forwarding mux, tag compares, victim choice, mask merge and
+       counter update. One op every two cycles per bank.
+   * - Decay sweep
+     - West strip and banks
+     - An interval timer starts a pass in all banks at once. A pass rewrites the 256 sets of the
+       bank with all counters halved.
+   * - Write-back scheduler
+     - Banks, middle band and east strip
+     - A scan sequencer sends scan ops to the banks in rotation. Each bank has a four-entry
+       flush record FIFO and a four-entry hint FIFO in the middle band. The east strip pulls
+       records round-robin into a four-entry flush queue and a four-entry hint queue, whose
+       heads are the output registers.
+   * - Register ring node
+     - West strip, near the south edge
+     - Runs on ``ring_clk``. Holds the configuration registers and a mirror of the core's
+       status counters.
+   * - Crossings
+     - West strip
+     - A transfer register and a request/acknowledge handshake carry the configuration to the
+       core. A second handshake carries the status counters back.
+   * - Wrappers
+     - Throughout
+     - ``dlt_sram`` around ``fakeram_256x128``, ``dlt_clock_gate`` around
+       ``ICGx1_ASAP7_75t_*`` with its test enable on ``scan_en``, and ``dlt_sync`` (two flops).
+
+Address mapping and table layout
+--------------------------------
+
+The split of the line address into page, line, bank, set and tag is given in *Deneb-DLT
+interface*, section Event ports. Inside a bank the set number addresses all three macros at once,
+so one read returns the whole set, 380 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Macro
+     - Word contents
+     - Bits used
+   * - Tag (T)
+     - Four 31-bit way entries, each with an 18-bit tag, a valid bit, a 6-bit write counter and
+       a 6-bit read counter
+     - 124 of 128
+   * - Dirty A (DA)
+     - Line masks of ways 0 and 1
+     - 128
+   * - Dirty B (DB)
+     - Line masks of ways 2 and 3
+     - 128
+
+Way ``w`` occupies bits ``31w`` to ``31w+30`` of the tag word. Inside an entry the tag takes the
+low bits, followed by the valid bit, the write counter and the read counter. With three banks the
+tag grows to 19 bits and the entry to 32, which fills all 128 bits. Flush and hint records carry a
+page number that is rebuilt from the tag, the set and the bank number.
+
+Every rule that reads a way (hit, eviction, write-cold and read-hot) requires its valid bit. The
+reset walk writes zeros to all three macros of a set in the same write slot. Together these keep
+a stale or unknown mask from ever reaching a flush command.
+
+Bank pipeline
+-------------
+
+The macros are single-ported. An op is therefore a read-modify-write over two SRAM slots. A bank
+keeps a local slot phase and reads on even edges and writes on odd edges, which gives it one op
+in two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Stage
+   * - t (even)
+     - The arbiter's choice (event, decay, scan or reset walk) drives the address and chip enable
+       of all three macros, which read. The op's fields are registered as the issue stage.
+   * - t+1
+     - The forwarding mux passes the macro output or, when the set equals that of the previous
+       op, that op's ``wd_q``. The 380 bits are registered in ``rd_q`` together with the hit way,
+       the victim way and the write-cold and read-hot flags, all computed from the mux output
+       in this cycle.
+   * - t+2
+     - The line-bit merge, the counter update and the new tag entry are registered in ``wd_q``.
+       Flush and hint records enter the bank FIFOs at the same edge.
+   * - t+3 (odd)
+     - ``wd_q`` is written. A macro whose word did not change keeps its write enable low.
+
+The next op reads at t+2, one edge before the write at t+3. When its set matches, it therefore
+takes the previous result from ``wd_q`` instead of the macro, and the read is skipped. The set
+match is compared when the op is chosen and then registered. Only the mux select reaches the loop.
+One op back is the whole forwarding window, because ops in one bank are two cycles apart.
+
+This is the bank's merge loop. It closes over two registers. The first half runs from ``wd_q``
+and the macro outputs through the forwarding mux, the four tag compares and the victim choice
+into ``rd_q``. The second half runs from ``rd_q`` through the hit-way select, the merge into the
+256 mask bits and the counter saturation back into ``wd_q``. Both halves are budgeted under
+`Merge loop timing`_.
+
+The victim choice ranks the four ways by validity, write counter, read counter and way number, in
+that order. An invalid way goes first, and pages with equal write counters are told apart by
+their reads. The rule itself is given in *Deneb-DLT interface*, section Event op.
+
+An op that may make flush records is chosen only when its bank's flush record FIFO has room, after
+the records owed by ops already in flight, for all the records it may make. That is one for an event
+op and four for a scan op. Room is reserved when the op is chosen, and a record cannot be refused
+later in the pipeline. A waiting scan op holds back event ops, which keeps it from being starved,
+while decay ops make no records and go on. Hint records never wait. One that finds its bank's hint
+FIFO full is dropped and counted.
+
+Write hits and scan snapshots are both ops of this pipeline, which orders them. A write
+ordered before a snapshot is in its mask and is cleared with it, and a write ordered after it sets
+the bit again.
+
+Throughput
+----------
+
+Each bank completes one op in two cycles, and four banks can do two ops per cycle. The testbench
+measures the event rates below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Required
+     - Measured as
+   * - Sustained events
+     - at least 1,000 per 1,000 cycles
+     - Both ports offer an event on each cycle with pages spread over the banks, decay and scans
+       enabled, over at least 10,000 cycles
+   * - Peak events
+     - at least 2,000 per 1,000 cycles
+     - The best 16-cycle window from idle, scaled to 1,000 cycles
+
+At one event per cycle with pages spread evenly, each bank receives a quarter of an event per
+cycle and uses half of its op slots. The other half serves the decay sweep and the scan ops. A
+decay pass needs 256 slots per ``DECAY_INTERVAL`` (at least 4,096 cycles) and a bank gets one scan
+op per ``SCAN_INTERVAL`` (at least 128 cycles with four banks). Decay and event ops alternate when
+both wait, so events keep at least half of the slots that scans leave. With both intervals at
+their minimum the sweep and scans take 256 + 32 of a bank's 2,048 slots in 4,096 cycles at most,
+which leaves 1.72 events per cycle over four banks. With the reset values the
+sweep and scans take about 1% of the slots.
+
+The peak of two events per cycle is the sum of the four bank rates. It holds as long as the two
+ports' events of each cycle go to different banks with queue room. The skid buffers (two entries a
+port) and the bank queues (four entries a bank) absorb the slots that decay and scans take during
+a 16-cycle window. Both ports can therefore accept on each cycle of that window.
+
+Eviction latency
+----------------
+
+With no other traffic, ``flush_valid`` rises 6 or 7 cycles after the edge at which the evicting
+event was accepted, depending on the bank's slot phase. Nine cycles are allowed, and the two
+spare cycles can take a repeater stage on a long bus. The testbench measures the worst eviction
+without contention in a run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - The event or its record
+   * - 0
+     - Accepted into the west skid buffer.
+   * - 1
+     - Written into the bank queue over the broadcast bus (up to 200 um). The queue is bypassed
+       when empty.
+   * - 2 or 3
+     - Read slot. The macros capture the set address.
+   * - 3 or 4
+     - ``rd_q`` with the victim way.
+   * - 4 or 5
+     - ``wd_q``, and the eviction record in the bank's flush record FIFO.
+   * - 5 or 6
+     - Transfer register in the east strip, after the bus from the middle band (up to 200 um).
+   * - 6 or 7
+     - Flush output register. ``flush_valid`` is high from this edge.
+
+Enable and configuration
+------------------------
+
+``enable`` starts and stops only the decay sweep and the scan ops. Accepted events are always
+tracked, and evictions always produce flush commands, whatever its value. A testbench case with
+``enable`` at 0 checks this.
+
+The core works from its own copy of the configuration, which it takes whole from the transfer
+register. After any core reset, however short, the core asks for a fresh transfer and keeps its
+event ports closed until that transfer has arrived. A core reset can be shorter than one
+``ring_clk`` cycle, and the ring domain may then never see it. Only the core knows that its copy
+is gone, and the request therefore comes from the core. Its loaded flag, which the reset clears, is
+synchronized into the ring domain, and the ring side starts a full transfer whenever it finds the
+flag low and its handshake idle.
+
+Reset and initialization
+------------------------
+
+Both resets are asynchronous at the pin and are released through a ``dlt_sync`` in their own
+domain. Inside, a flop has a synchronous reset or none, because ASAP7 has no scan flop with an
+asynchronous reset.
+
+A core reset alone clears the core's control state, empties the queues and FIFOs, and zeros the
+status counters. When it ends, each bank runs its reset walk, which writes zeros to all three
+macros of each set, one set in each of its 256 write slots. The event ports open when
+all banks have finished their walks and the core holds a transferred configuration. The ring domain
+keeps its registers throughout.
+
+A ring reset alone returns the configuration registers to their reset values and stops the ring
+output. The ring side then sends those values to the core, which stops the sweep and scans because
+``enable`` resets to 0. The table and the core's counters are kept. The transfer register itself
+is not reset, because the core may be capturing it at that moment.
+
+The outcomes at the ports, including the status read during a core reset, are given in
+*Deneb-DLT interface*, section Resets alone.
+
+Sizes
+-----
+
+Table and flops
+~~~~~~~~~~~~~~~
+
+Each bank holds three macros of 256 x 128 bits, 98,304 bits in all, of which 256 x 380 = 97,280
+are used. Four banks hold 4,096 pages in 393,216 bits of macro.
+
+The flop count is estimated from the pipeline layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Per bank
+     - Block
+   * - Bank queue (4 x 35 bits)
+     - 140
+     - 560
+   * - Issue stage and ``rd_q`` (380 data bits, flags, one-hot line, tag and set)
+     - 540
+     - 2,160
+   * - ``wd_q`` and write enables
+     - 395
+     - 1,580
+   * - Flush record FIFO (4 x 92) and hint FIFO (4 x 28)
+     - 490
+     - 1,960
+   * - Arbiter, phase, walk, sweep and scan state
+     - 50
+     - 200
+   * - Ingress skid buffers
+     -
+     - 150
+   * - East strip transfer registers, queues and output registers
+     -
+     - 600
+   * - Core status counters, crossings and timers
+     -
+     - 560
+   * - Ring node and ring side of the crossings
+     -
+     - 390
+   * - Total
+     -
+     - about 8,200
+
+At 0.36 um2 for ``SDFHx1_ASAP7_75t_L`` the flops alone take about 3,000 um2, roughly half of the
+standard-cell estimate below.
+
+Macro area and die
+~~~~~~~~~~~~~~~~~~
+
+The twelve macros take 12 x 16.72 x 84 = 16,854 um2. Let A\ :sub:`std` be the standard-cell area
+after scan insertion. The trial synthesis measures it, and the estimate is 6,000 to 7,000 um2.
+Cells and macros fill 52% of the core, and the outline is 1.25 times as wide as it is high, so
+
+.. math::
+
+   A_{core} = \frac{A_{std} + 16{,}854\ \mu m^2}{0.52}, \qquad
+   W = \sqrt{1.25\,A_{core}}, \qquad H = W / 1.25
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - A\ :sub:`std` (um2)
+     - A\ :sub:`core` (um2)
+     - W x H (um)
+     - Middle band (um)
+     - Keep-out x (um)
+   * - 6,000
+     - 43,950
+     - 234.4 x 187.5
+     - 19.5
+     - 65.6 to 90.6
+   * - 7,000
+     - 45,873
+     - 239.5 x 191.6
+     - 23.6
+     - 67.3 to 92.3
+
+The figures treat the core and the die as one rectangle. The outline is set from the measured
+A\ :sub:`std` at RTL freeze and then stays fixed. The rest of this page uses the upper estimate,
+rounded to a die of 240 x 192 um.
+
+Keep-out and the west dirty channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 x 25 um keep-out is centred one third of the way in from the west edge and halfway up,
+which on the 240 x 192 um die is x 67.5 to 92.5 um and y 83.5 to 108.5 um. It holds no cells or
+macros, and M1 to M3 are blocked over it.
+
+The two macro bands are 84 um tall each and leave a middle band of H - 168 um, which is 19.5 to 23.6
+um. That is less than the keep-out's 25 um. The keep-out therefore reaches into the rows of both
+bands and must lie in a channel between macros. Each macro keeps a 2 um halo, and the channel must
+be at least 25 + 2 x 2 = 29 um wide. The west bank's dirty channel is that channel. It is placed
+from the keep-out (x 65.5 to 94.5 um), and its two dirty macros stand on either side of it. The
+strips take what remains at the two ends.
+
+Floorplan
+---------
+
+Each macro has its 267 pins on its west edge on M4. The macros stand upright with their pins
+facing a channel. North band macros are placed N or FN, and south band macros S or FS. The north
+band holds banks 0 and 1 and is flush with the north core edge. The south band holds banks 2 and 3
+and is flush with the south core edge. Within a band the west bank is the lower-numbered one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Part, west to east
+     - x (um)
+     - Contents
+   * - West strip
+     - 0 to 48.8
+     - Ingress at the west edge. Ring node, crossings, decay timer and the ``ring_clk`` tree near
+       the south edge.
+   * - West bank DA, pins east
+     - 48.8 to 65.5
+     -
+   * - West dirty channel, 29 um
+     - 65.5 to 94.5
+     - West bank's mask ``rd_q``, merge and ``wd_q``. Contains the keep-out.
+   * - West bank DB, pins west
+     - 94.5 to 111.2
+     -
+   * - West bank T, pins east
+     - 111.2 to 127.9
+     -
+   * - Tag channel, 20 um
+     - 127.9 to 147.9
+     - Both banks' tag logic, bank queues and arbiters.
+   * - East bank T, pins west
+     - 147.9 to 164.7
+     -
+   * - East bank DA, pins east
+     - 164.7 to 181.4
+     -
+   * - East dirty channel, 22 um
+     - 181.4 to 203.4
+     - East bank's mask ``rd_q``, merge and ``wd_q``.
+   * - East bank DB, pins west
+     - 203.4 to 220.1
+     -
+   * - East strip
+     - 220.1 to 240
+     - Scan sequencer, transfer registers, flush and hint queues and the output registers.
+
+With the lower estimate of A\ :sub:`std` the west strip shrinks to 46.9 um and the east strip to
+16.2 um, while the channels keep their widths.
+
+The middle band between the macro bands carries the bank queues' broadcast bus eastward, the
+bank record FIFOs, the record buses to the east strip and the configuration. Over the keep-out and
+over the macros these buses cross on M4 to M7. M6 is the only horizontal signal layer over a macro,
+because the macros block M1 to M4 and M8 belongs to the supply. The hop from the tag channel to a
+dirty channel is about 55 to 58 um across and up to about 40 um along the channel, about 100 um in
+all.
+
+The north edge above the east strip stays free of pins and macros, and the hint output flops are
+placed at the north-east corner, ready for the ECO to move the hint pins there.
+
+Pins are placed by script from the data flow. Events and ``clk`` enter on the west edge near the
+middle band, flush commands leave on the east edge near the middle band, hints leave at the north
+end of the east edge, and the ring and scan ports sit on the south edge within the west strip. The
+full list is in *Deneb-DLT integration*, section Pin edges.
+
+Signals route on M1 to M7. The supply uses M1 rails, M5 and M6 straps that reach the macros' M4
+supply pins, sparse M7 straps, and a mesh on M8 and M9 that carries no signals and holds the
+block's supply pins. The grid is sized under `Static IR drop`_.
+
+Clocking
+--------
+
+``clk`` enters on the west edge and drives one balanced tree over the whole core. The macros' clock
+pins get no tree of their own. They hang on the register tree with a planned early arrival of about
+40 ps. The macros need 50 ps of hold on their inputs, and at FF a register's clock-to-output is only
+about 30 ps. With the 8 ps hold uncertainty and aligned clocks, the inputs would be about 28 ps
+short. The early arrival covers that without hold buffers on the 1,656 macro input pins. It costs
+the paths into the macros 40 ps, which they can spare. It gives the same 40 ps to the read path in
+the first half of the merge loop, which the budget below does not count.
+
+Port flops sit at their edges. The event input flops and the flush output flops therefore already
+meet the ECO's 500 ps budgets in the base, and the ECO need not move them.
+
+``ring_clk`` has a separate small tree in the west strip, over about 390 flops.
+
+``dlt_clock_gate`` instances gate the bank queue entries, ``rd_q``, ``wd_q``, the record FIFOs, the
+east strip's transfer registers and the flush and hint queues. They are instantiated in the RTL
+for each gated group, and synthesis infers none, because the kit's inferred gate ties its test
+enable low and would break the shift.
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, and hold at SS and
+FF with 8 ps. The macros have only a typical timing view. Their arcs carry a 10% derate, and any
+figure that rests on them is an estimate.
+
+Merge loop timing
+-----------------
+
+Both halves of the loop must close at SS with margin. The tables give the budget at SS in ps
+against the 1,000 ps period. Each half has two branches that run side by side, and the longer one
+sets the half. OCV is 5% of the cell delays and of the clock path that the two ends do not share.
+The trial placement replaces these estimates with measured paths, and this specification keeps the
+budget until then.
+
+First half, from the macro clock at t to ``rd_q`` at t+1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Step
+     - Hit-way branch
+     - Victim branch
+   * - SRAM clock-to-output, 218 ps with the 10% derate
+     - 240
+     - 240
+   * - Read bus into the channel logic
+     - 30
+     - 30
+   * - Forwarding mux, select already registered
+     - 35
+     - 35
+   * - Four 18-bit tag compares with valid
+     - 125
+     -
+   * - Victim choice, six pairwise compares of {invalid, write counter, read counter} and the
+       priority pick
+     -
+     - 200
+   * - Way encoding
+     - 30
+     - 30
+   * - ``rd_q`` setup
+     - 40
+     - 40
+   * - OCV, 5%
+     - 25
+     - 30
+   * - Setup uncertainty
+     - 30
+     - 30
+   * - Total
+     - 555
+     - 635
+
+The first half needs 635 ps, which leaves 365 ps of slack.
+
+Second half, from ``rd_q`` at t+1 to ``wd_q`` at t+2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Step
+     - Mask branch
+     - Counter branch
+   * - ``rd_q`` clock-to-output
+     - 70
+     - 70
+   * - Hit-way and victim select
+     - 40
+     - 40
+   * - Hop from the tag channel to the dirty channel, about 100 um, repeated
+     - 100
+     -
+   * - Select fanout to 256 mask bits
+     - 90
+     -
+   * - Line-bit merge or snapshot clear
+     - 60
+     -
+   * - Counter increment, saturation or halving, and entry mux
+     -
+     - 150
+   * - ``wd_q`` setup
+     - 40
+     - 40
+   * - OCV, 5%
+     - 35
+     - 30
+   * - Setup uncertainty
+     - 30
+     - 30
+   * - Total
+     - 465
+     - 360
+
+The second half needs 465 ps, which leaves 535 ps of slack. The counters sit in the tag channel
+beside the tag macros, so their update runs alongside the hop and does not add to it.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 24 38
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - ``func``
+     - 1.0 GHz
+     - 100 MHz
+     - 0
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - 1
+
+Full scan covers both domains. Chains are stitched after placement and kept within one clock
+domain, and no lockup latches are needed. The ring domain fills one chain and the core shares the
+other 15 of the 16 chains on the scan ports, about 500 flops each. The test enable of each clock
+gate is ``scan_en``, which opens the gates during the shift.
+
+Sign-off's shift constraints hold ``scan_en`` at 1 by case analysis. OpenSTA passes no clock edge
+through a clock gate whose enable is held at 1, so the flops behind the gates get no shift timing
+in that run. The flow's constraints leave ``scan_en`` free, and those paths still get hold
+repair. To close the gap, sign-off of both revisions includes a post-route shift timing run with
+``scan_en`` free and extracted parasitics at SS and FF. That run must fail on any setup or hold
+violation and on any scan flop that has no clock.
+
+Static IR drop
+--------------
+
+The static drop must stay within 3% of 0.7 V, which is 21 mV on each rail, with 5 mW in each
+macro at full activity. All figures in this section are estimates until the sign-off ir run
+measures the drop.
+
+The macros draw 12 x 5 mW / 0.7 V = 85.7 mA on each rail. The logic is taken at 25 mW (half a
+microwatt per cell at 1.0 GHz) until the power run gives its figure. That adds 35.7 mA, and each
+rail carries about 121 mA. Spread over the die that is 2.6 uA/um2. A macro draws 5.1 uA/um2
+over its area, and the layers below M8 are sized for that density. The mesh is sized for
+4 uA/um2, the average over a pod of two macros and their channel.
+
+The block is fed from the chip grid at assumed bump positions, one bump for each rail every 50 um
+in x and in y, given in *Deneb-DLT integration*, section Supply. Each bump's current enters the
+mesh at four points on the rail's straps under the bump's 16 um pad.
+
+The sheet resistances below come from the ASAP7 platform's OpenRCX extraction rules, as the
+resistance per micron at minimum width times that width. The technology LEF carries no sheet
+resistance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - Layer
+     - Sheet resistance (ohm/sq)
+     - Use
+     - Geometry per net
+   * - M1
+     - 0.56
+     - Rails
+     - 0.018 um wide, one every 0.54 um
+   * - M5
+     - 0.46
+     - Straps
+     - 0.12 um wide, 2.16 um pitch
+   * - M6
+     - 0.38
+     - Straps
+     - 0.288 um wide, 4.32 um pitch
+   * - M7
+     - 0.40
+     - Sparse straps
+     - 0.544 um wide, 20 um pitch
+   * - M8, M9
+     - 0.34, 0.36
+     - Mesh
+     - 1.6 um wide, 10 um pitch
+
+A strap of resistance r per micron, loaded evenly with j per micron and fed at both ends a length
+L apart, drops j r L\ :sup:`2` / 8 at its middle. An M6 strap between two M7 straps carries
+5.1 uA/um2 x 4.32 um = 22 uA/um over 20 um at 1.32 ohm/um, which gives 1.45 mV. An M7 strap
+between two M8 straps carries 5.1 uA/um2 x 20 um = 102 uA/um over 10 um at 0.735 ohm/um, which
+gives 0.94 mV. An M1 rail between two M5 straps drops under 0.1 mV, and most of its share goes to
+the V1 to V4 stack (about 63 ohm) that carries 4 uA to each strap. At macro density the vias from
+M4 to M7 add about 0.7 mV and V7 and V8 under 0.1 mV.
+
+The M8 and M9 mesh acts as a sheet of 0.35 x 10 / 1.6 = 2.2 ohm/sq for each net. Each bump feeds
+a 50 x 50 um cell, which is taken as a disc of radius R = 28 um fed at the pad's radius a = 8 um.
+The drop to the edge of the cell is
+
+.. math::
+
+   \Delta V = R_s J \left( \frac{R^2}{2} \ln\frac{R}{a} - \frac{R^2 - a^2}{4} \right)
+
+which gives 2.8 mV at 4 uA/um2. Inside the pad, each of the four feed points carries 2.5 mA, and
+the crowding around it, from the 0.8 um half-width of a strap out to 5 um, adds
+:math:`R_s I \ln(5/0.8) / 2\pi`, which is 1.6 mV. A single
+feed point per bump would crowd 10 mA into one strap crossing and add about 8 mV, which is why
+the sources name four points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part of the path
+     - Estimate (mV)
+     - Budget (mV)
+     - Budget (%)
+   * - Feed points on the chip grid's connections
+     - 1.6
+     - 3
+     - 0.43
+   * - M8 and M9 mesh between bumps
+     - 2.8
+     - 5
+     - 0.71
+   * - M7 straps, with V7 and V8
+     - 1.0
+     - 3
+     - 0.43
+   * - M5 and M6 straps, with V4 to V6 and the macro pins
+     - 2.2
+     - 5
+     - 0.71
+   * - M1 rails, with the V1 to V4 stacks
+     - 0.3
+     - 2
+     - 0.29
+   * - Reserve
+     -
+     - 3
+     - 0.43
+   * - Total
+     - 7.9
+     - 21
+     - 3.0
+
+The worst points of the layers do not coincide, and the sum of the estimates is an upper bound.
+The reserve covers the logic power, which is still an allowance. The drop of the chip grid above
+the feed points belongs to the chip's share of the limit and is not in these 21 mV.
+
+ECO revision
+------------
+
+After the base signs off, the ECO runs as a script on its routed database and makes three changes.
+
+* The event input delay rises from 400 to 500 ps.
+* The flush output delay rises from 420 to 500 ps.
+* The hint pins move to the east half of the north edge, above the east strip.
+
+The clock tree is frozen. No clock cell is added, resized or moved, and the port flops stay on
+their leaves. At most 3% of instances (about 1,500) may be added or moved, and the macros, the
+keep-out and the other pins stay in place. The base is built to need little. Its port flops
+already sit at the edges, and the hint output flops already sit at the north-east corner. The moved
+hint pins need only short new routes. The ECO has a separate sign-off configuration with the
+same limits and a table of what must stay frozen. The locked 400 and 420 ps budgets bind first,
+and a script of the project checks the 500 ps values in the ECO's constraints.
+
+Model checking
+--------------
+
+This section describes the protocol and pipeline models and what they found.
