@@ -151,8 +151,9 @@ are copied to the ring domain continuously. A read returns a copy that is at mos
 cycles old. From three ``ring_clk`` cycles after ``rst_n`` falls until the core's reset has
 ended, every counter and ``STATUS[0]`` read as 0. A read in the first three cycles may return any
 value.
-``STATUS[0]`` (core ready) is 1 when the core is out of reset, its reset walk has ended and it
-holds a transferred configuration, which is exactly when the event ports can accept.
+``STATUS[0]`` (core ready) is a copy of the core's ready state: out of reset, reset walk ended and
+a transferred configuration held, which is when the event ports can accept. Like the counters, the
+copy can be up to 10 ``ring_clk`` cycles old.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +193,9 @@ Decay op
 
 Every counter of every way in the set is halved (shifted right by one). Masks do not change.
 While ``enable`` is 1, a pass over all 256 sets starts in every bank each ``DECAY_INTERVAL``
-cycles. A start that finds a bank's previous pass still running is skipped in that bank.
+cycles, the first one a whole interval after ``enable`` rises. A start that finds a bank's
+previous pass still running, including one in the cycle of the pass's last op, is skipped in that
+bank. A pass that is running when ``enable`` falls is completed.
 
 Scan op
 ~~~~~~~
@@ -207,7 +210,11 @@ For each way, in way order:
 While ``enable`` is 1, the scan sequencer sends a scan request to bank 0, 1, 2, 3 (0, 1, 2 with
 three banks) in rotation, one every ``SCAN_INTERVAL`` divided by the bank count cycles. Each bank
 scans its sets in order 0 to 255 and wraps. A request that finds the bank's previous request still
-waiting is merged with it.
+waiting is merged with it, except in the cycle in which that request starts its op, when it stays
+pending. The first request goes to bank 0 one step after ``enable`` rises, and the rotation starts
+again at bank 0 each time ``enable`` rises. A request already made when ``enable`` falls is still
+carried out. A shorter ``SCAN_INTERVAL`` takes effect at once, and a longer one after the request
+already due.
 
 Reset walk
 ~~~~~~~~~~
@@ -222,6 +229,11 @@ A bank starts at most one op every two cycles. The reset walk goes first, then a
 then decay ops and event ops alternately when both are waiting. An op that may make flush records
 (an event op: one, a scan op: four) starts only when the bank's flush record FIFO has room for
 them after the ops already in flight, so a flush record is never dropped.
+
+A scan op that waits for flush room holds back event ops, so that events cannot starve it, while
+decay ops go on. When decay and event ops both wait, the kind that did not go last goes next, and
+the first such choice after a core reset goes to the event. A scan op needs four free records, so
+it starts only when the bank's flush record FIFO is empty with nothing in flight.
 
 Every op sees the result of the op before it in the same bank, whatever the sets. The result of a
 bank's ops is exactly that of executing them one at a time in start order.
@@ -242,11 +254,12 @@ Write-back
 Every bank has a four-entry flush record FIFO and a four-entry hint FIFO. The east strip takes
 records from the bank FIFOs, one flush record and one hint record per cycle at most, in
 round-robin order over the banks with a record waiting, into a four-entry flush queue and a
-four-entry hint queue, whose heads are the output ports.
+four-entry hint queue. The head entry of each queue is the output port's register.
 
 * Flush records are never dropped. When the flush port is held off, the bank FIFOs fill, the banks
   stop starting event and scan ops, the bank queues fill and the event ports close.
-* A hint record that finds its bank's hint FIFO full is dropped and counted in ``HINT_DROPS``.
+* A hint record that finds its bank's hint FIFO full, after a pop at the same edge, is dropped
+  and counted in ``HINT_DROPS``.
   With ``hint_ready`` at 1 no hint is dropped, because scan ops of one bank are at least
   32 cycles times the bank count apart. The event ports never wait for hints.
 
