@@ -705,4 +705,127 @@ and a script of the project checks the 500 ps values in the ECO's constraints.
 Model checking
 --------------
 
-This section describes the protocol and pipeline models and what they found.
+Two Murphi models check the write-back protocol and the bank pipeline before the RTL. The
+protocol model (``model/murphi/dlt_protocol.m``) follows the messages between the bank, its record
+FIFOs, the east strip and the output ports. The pipeline model (``model/murphi/dlt_pipeline.m``)
+follows one bank clock edge by clock edge. Both run at the smallest size at which requests meet
+on one set, one page, one FIFO and one queue.
+
+You run both with ``make -C model model``. Each model is translated by rumur, compiled with
+``-O2 -mcx16`` and run on 2 threads with a limit of 300 s. The target prints each model's verdict
+and state count, and fails on an error, a deadlock or the time limit.
+
+Results
+~~~~~~~
+
+==============  ==================================================  ===========  ======  ========
+Model           Size                                                States       Time    Result
+==============  ==================================================  ===========  ======  ========
+dlt_protocol    2 banks, 1 set, 2 ways, 3 pages, 1 line             1,974,832    105 s   no error
+dlt_pipeline    2 sets, 2 ways, 3 tags, 2 lines, 1-bit counters     5,322,836    89 s    no error
+==============  ==================================================  ===========  ======  ========
+
+Neither model found a counterexample in the design as specified, so no testbench case comes
+from them.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+Every transfer is a message with a kind (write event op, scan op, flush record, hint record),
+and the fields that a kind does not use are undefined. Each receiver switches on the kind, and
+any other kind is an error. A record that arrives at a full record FIFO or at a full east queue is
+also an error, because the reservation and the credits must have prevented it.
+
+A bank issues an op only when its flush record FIFO has room for every record that the op may
+make, after the records reserved by ops in flight (one for a write event op, one per way for a
+scan op). The op writes its records at write-back and releases its reservation there. The east
+strip moves a record only with a credit for a free entry of its queue, and the port returns the
+credit when it takes the command. Backpressure on either port is the port rule not firing, so
+``flush_ready`` and ``hint_ready`` can stay low for any stretch. A hint record that finds its FIFO
+full is dropped.
+
+These checks apply in every state:
+
+* Ownership. A ghost count records, for every line bit, the writes not yet taken at the port. A
+  line bit is in the table exactly when a write has set it since the last snapshot or eviction of
+  its page, and the number of records in flight that hold it equals the number of snapshots and
+  evictions that took it. A bit is in the table and in a record at once only when a write ordered
+  after the snapshot set it again.
+* Data. Every line of a command taken at the port was written and not yet flushed, and no mask is
+  zero.
+* Order. Each record carries a ghost count of the older records of its bank in flight, which must
+  be zero when the port takes it.
+* Credits and reservations. Credits plus queue entries plus records on the wire equal the queue
+  depth, and a bank's records plus its reservations never exceed its FIFO depth.
+* Deadlock. A ghost flag can stop new ops at any time. The records in flight must then all reach
+  the ports, otherwise a state without an enabled rule is reached and rumur reports a deadlock.
+
+The model leaves out the following, and you must not read its result as covering them:
+
+* Counters. The write-cold and read-hot decisions and the victim among valid ways are free
+  choices at each op, which covers every counter value and threshold. Decay ops change only
+  counters and are left out. Read events are left out, because a scan leaves clean valid ways.
+* Ingress and bank queues. An op is made when the bank issues it, which covers every arrival
+  order at one bank. Either op kind may issue whenever it has room, which covers any priority
+  between a waiting scan op and events.
+* Sizes. The record FIFO has two entries, one per way as in the design. The flush queue has one
+  entry behind one transfer stage, and the hint FIFO and hint queue one entry each. Up to two ops
+  are in flight, one more than the design allows.
+* The east strip may pick any bank with a record waiting, which covers the round-robin order for
+  every safety check but not its fairness. Hint records carry no page, and the claim that no hint
+  is dropped while ``hint_ready`` stays 1 depends on the scan spacing, which the model has no
+  notion of.
+* One line per page, and bank 1 writes one page only.
+* Resets, the reset walk and the configuration crossing.
+
+Rumur's own liveness check was tried first for the drain property. It explored the states but
+then proved the liveness constraints at about 3,000 a second, with over four million left, so the
+drain flag and the deadlock check replace it.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The model clocks one bank. Ops issue at even edges, when the three macros read the set. At the
+next odd edge the forwarding mux takes ``wd_q`` when the op's set matched the previous op's set
+(compared at issue and registered), and the macros' output otherwise, and registers the word in
+``rd_q`` with the hit way and the victim way. At the next even edge the merge registers the new
+word and the records in ``wd_q``, which the macros take at the odd edge after. There is no other
+stall or bypass. The arbiter may leave any slot empty, which stands for every reason not to
+issue.
+
+A sequential reference executes each op when it issues. Its word and records are carried with
+the op and compared with ``wd_q`` and the records formed there, and the macros must equal the
+reference whenever no op is in flight. This checks ownership, data and order of every dirty bit
+against the op order of the bank.
+
+The model leaves out the following:
+
+* Counters are 1 bit wide, with the cold threshold at 0 and the hot threshold at 1. A run with
+  2-bit counters (cold 0, hot 2) explored 25.7 million states in 300 s without an error but did
+  not finish.
+* Set 1 sees one tag only, so only set 0 evicts. Scan and decay ops may pick either set, which
+  covers the sequential set pointers.
+* The record FIFOs, the reservation stall and the east strip are in the protocol model. Records
+  are compared when they are formed.
+* Each write stores the whole word, so the write enable of a macro whose word did not change is
+  not checked.
+* The reset walk. The table starts with every way invalid and every mask clear.
+* The pipeline cannot stall by itself, so its deadlock check passes trivially.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each model was run once with a fault planted in a copy under ``build/model/``, to show that its
+checks fail.
+
+==============  ==========================================  ======================================  =======
+Model           Fault                                       Check that failed                       Trace
+==============  ==========================================  ======================================  =======
+dlt_protocol    A scan op reserves one record               Reservations cover the records          9 rules
+dlt_protocol    The east strip needs two credits to move    Deadlock                                5 rules
+dlt_pipeline    Forwarding from ``wd_q`` removed            ``wd_q`` differs from the reference     5 edges
+==============  ==========================================  ======================================  =======
+
+In the forwarding trace, a write to set 0 takes way 0, and a write of another tag to set 0 in
+the next slot reads the stale set, finds every way invalid and takes way 0 again.
+
