@@ -1,0 +1,59 @@
+# Deneb-DLT block settings
+
+set top dlt
+set build_dir build/dlt
+set report_dir $build_dir/reports
+
+# Bank count
+set num_banks 4
+if {[info exists ::env(NUM_BANKS)] && $::env(NUM_BANKS) ne ""} {
+  set num_banks $::env(NUM_BANKS)
+}
+
+# Threads
+set threads 4
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
+  set threads $::env(THREADS)
+}
+
+# Sources and constraints
+set design_json design.json
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
+  set design_json $::env(DESIGN_JSON)
+}
+set sdc_files [lsort [glob -nocomplain constraints/func/*.sdc]]
+if {[info exists ::env(SDC_FILES)] && $::env(SDC_FILES) ne ""} {
+  set sdc_files $::env(SDC_FILES)
+}
+
+# Corners
+set synth_corner SS
+set setup_corner SS
+set ocv_derate 0.05
+
+# The SRAM has only a typical view, so it carries a wider derate.
+set macros {fakeram_256x128}
+set macro_derate 0.10
+
+# Cells, LVT first
+set vt_list {LVT RVT SLVT}
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_cell SDFHx1_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+set site asap7sc7p5t
+
+# Flops without a scan twin stay out, so every flop maps to DFFHQNx1.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASRHQN* DHL* DLL*
+}
+
+# Macro halo
+set macro_halo 2.0
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7

@@ -1,0 +1,76 @@
+# Timing setup and reports
+
+# Read the constraints and stop on any message from the SDC reader, because
+# a pattern that matches nothing otherwise passes with a warning only.
+proc load_constraints {sdc_files log_dir} {
+  if {[llength $sdc_files] == 0} {
+    error "no SDC files"
+  }
+  file mkdir $log_dir
+
+  # Leave scan_en free, so that shift paths through the clock gates stay timed
+  set ::flow_scan_free 1
+  foreach sdc $sdc_files {
+    if {![file isfile $sdc]} {
+      error "missing SDC $sdc"
+    }
+    set log $log_dir/sdc_[file rootname [file tail $sdc]].log
+    puts "Reading $sdc"
+    tee -file $log [list read_sdc $sdc]
+    set channel [open $log r]
+    set messages [regexp -all -inline -line {^.*(?:STA|ORD)-[0-9]+.*$} [read $channel]]
+    close $channel
+    if {[llength $messages] > 0} {
+      error "$sdc: [llength $messages] reader messages, first: [lindex $messages 0]"
+    }
+  }
+}
+
+# Apply OCV on cells and nets, and the wider derate on typical-only macros
+proc set_derates {ocv macros macro_derate} {
+  set_timing_derate -early [expr {1.0 - $ocv}] -cell_delay
+  set_timing_derate -late [expr {1.0 + $ocv}] -cell_delay
+  set_timing_derate -early [expr {1.0 - $ocv}] -net_delay
+  set_timing_derate -late [expr {1.0 + $ocv}] -net_delay
+  foreach macro $macros {
+    set cells [get_lib_cells */$macro]
+    set_timing_derate -early [expr {1.0 - $macro_derate}] -cell_delay $cells
+    set_timing_derate -late [expr {1.0 + $macro_derate}] -cell_delay $cells
+  }
+}
+
+# Fail on any finding of check_setup, unconstrained endpoints included
+proc check_constraints {report} {
+  check_setup -verbose > $report
+  set channel [open $report r]
+  set findings [string trim [read $channel]]
+  close $channel
+  if {$findings ne ""} {
+    error "check_setup findings in $report:\n[join [lrange [split $findings \n] 0 9] \n]"
+  }
+  puts "check_setup clean"
+}
+
+proc report_stage_timing {stage report_dir} {
+  file mkdir $report_dir
+  set report $report_dir/${stage}_timing.rpt
+  puts "Writing $report"
+  set fields {slew cap input_pins fanout}
+  report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -fields $fields -digits 1 > $report
+  report_tns -digits 1 >> $report
+  report_worst_slack -max -digits 1 >> $report
+
+  # Register to register, apart from port budgets
+  set launch [all_registers -clock_pins]
+  set capture [all_registers -data_pins]
+  report_checks -path_delay max -from $launch -to $capture -group_path_count 5 \
+    -fields $fields -digits 1 >> $report
+  report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 1 >> $report
+
+  set wns [sta::format_time [sta::worst_slack_cmd max] 1]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -from $launch -to $capture] 0]
+  set internal [expr {$path eq "" ? "none" : [sta::format_time [$path slack] 1]}]
+  puts "Timing at $stage: WNS $wns ps, TNS $tns ps, register to register $internal ps"
+}
