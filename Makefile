@@ -12,7 +12,9 @@ SDC_FILES ?= $(sort $(wildcard constraints/func/*.sdc))
 PYTHON_EXE ?= python3
 export THREADS NUM_BANKS DESIGN_JSON SDC_FILES PYTHON_EXE
 
-BUILD := build/dlt
+BUILD ?= build/dlt
+BUILD_DIR := $(BUILD)
+export BUILD_DIR
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 RTL_FILES := $(shell tclsh flow/lib/design.tcl $(DESIGN_JSON) 2>/dev/null)

@@ -2,6 +2,9 @@
 
 set top dlt
 set build_dir build/dlt
+if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
+  set build_dir $::env(BUILD_DIR)
+}
 set report_dir $build_dir/reports
 
 # Bank count
