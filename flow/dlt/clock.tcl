@@ -27,6 +27,57 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -apply_ndr none
 repair_clock_nets
 
+# Move each leaf buffer to the median of its sinks. The tree builder leaves the leaf buffers of
+# a gate's subtree at the branch points of that subtree, and in run signoff-3 the four flush
+# FIFO leaves over the clock slew limit had their buffers 39 to 54 um from their sinks, so that
+# the whole distance was leaf wire: the router lays leaf nets on the signal layers (M2 and M3
+# there), with every sink hanging on it. At the median, that distance is on the net above,
+# which drives buffer pins only and is routed on the clock layers. The moves are legalized
+# with the repair buffers at the end of the stage.
+set leaf_reach [expr {10.0 * [$block getDbUnitsPerMicron]}]
+set leaf_moves 0
+set leaf_far 0.0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] < 2} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  if {$distance > $leaf_reach} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set leaf_far [expr {max($leaf_far, $distance / double([$block getDbUnitsPerMicron]))}]
+    incr leaf_moves
+  }
+}
+puts [format "Clock: %d leaf buffers moved to the median of their sinks, the farthest by %.1f um" $leaf_moves $leaf_far]
+
 # Find the ungated tree nets of clk, each with the buffer that drives it
 set tree_nets {}
 set pending [list $clock_net]
