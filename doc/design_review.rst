@@ -98,7 +98,7 @@ Review findings
        consecutive ring cycles" and "writes during a core reset and in the first ring cycle
        after it". Run ``ring``, case "reads in every ring cycle across a core reset".
        Sign-off's crossing check.
-     - Both runs pass. Sign-off's crossing check passes on both revisions (run signoff-3).
+     - Both runs pass. Sign-off's crossing check passes on both revisions (run signoff-4).
    * - R7
      - The kit's inferred clock gate ties its test enable low. In shift, about 4,450 gated
        flops were clocked only when their functional enable happened to be 1, and the chains
@@ -109,8 +109,8 @@ Review findings
      - Scan shift simulation through all chains of the final netlist (``make scan-shift``).
        Sign-off timing of the ``shift`` mode.
      - The scan shift simulation passes through all 16 chains of the final netlist of run
-       final-3 and fails on a copy with one stage skipped. Sign-off's shift mode passes setup
-       and hold at every corner (run signoff-3).
+       final-4 and fails on a copy with one stage skipped. Sign-off's shift mode passes setup
+       and hold at every corner (run signoff-4).
    * - R8
      - At 52% the die is about 240 x 192 um, so the two 84 um macro bands leave about 24 um
        between them and the 25 um keep-out reaches into both bands. At x 68 to 93 um it
@@ -123,7 +123,7 @@ Review findings
      - The floorplan check passes on the placed block of run place-2. The rules keepout,
        keepout_empty, keepout_halo, channel_north, channel_south and orient all pass, and the
        west dirty channel is 29.02 um wide. The check passes again on the final block of run
-       final-3, and sign-off's macros and placement checks pass on it (run signoff-3).
+       final-4, and sign-off's macros and placement checks pass on it (run signoff-4).
    * - R9
      - Forwarding, tag compares, victim choice, way select, a 100 um hop and the merge in one
        cycle from ``rd_q`` added to about 975 ps of the 1,000 ps period at SS.
@@ -135,7 +135,7 @@ Review findings
        and a write of one line in one cycle" (``case_same_line_two_ports``).
      - Run place-2 reports both halves of every bank's loop with at least 257 ps of slack at
        SS with ideal clocks (*Placement runs*, section Run place-2), and the routed block of run
-       final-3 meets setup at SS with +15.6 ps over all paths (run signoff-3). The pipeline model
+       final-4 meets setup at SS with +3.5 ps over all paths (run signoff-4). The pipeline model
        finds no error in 5,322,836 states. The directed run passes.
    * - R10
      - The macros alone draw 85 mA a rail against a 21 mV limit. An edge-fed M6 strap drops
@@ -147,9 +147,9 @@ Review findings
      - Failed in run signoff-1: 4.9% on VDD and 4.4% on VSS over the dirty macros, because
        the grid was built with M7 to M9 at 21.6 um and twelve of the forty bump pads covered
        no strap of their net. With M7 to M9 at 10.8 um and denser M5 and M6 straps, run
-       signoff-2 passes at 2.56% on VDD and 1.92% on VSS, and run signoff-3, with a feed point
-       under every assumed bump, at 1.34% and 1.06% (estimates, since the macros' power is the
-       stated 5 mW each).
+       signoff-2 passes at 2.56% on VDD and 1.92% on VSS, and runs signoff-3 and signoff-4,
+       with a feed point under every assumed bump, at 1.34% and 1.06% (estimates, since the
+       macros' power is the stated 5 mW each).
 
 Further cases
 -------------
@@ -179,8 +179,9 @@ Three more cases were found by reading the fixed plan.
      - Run on the block of run final-1 with extracted parasitics: every scan flop is clocked,
        SS passes, and FF misses hold by up to 20.5 ps on the same SRAM pins as sign-off's func
        mode. On the block of run final-2 it misses hold at FF by 0.5 ps on one endpoint. On
-       the block of run final-3 it passes at SS (hold +15.8 ps) and FF (hold +8.2 ps). It fails
-       as it should on a copy with a clock gate cut from the tree.
+       the block of run final-3 it passes at SS (hold +15.8 ps) and FF (hold +8.2 ps), and on
+       that of run final-4 at SS (hold +24.7 ps) and FF (hold +9.2 ps). It fails as it should
+       on a copy with a clock gate cut from the tree.
    * - F2
      - A core reset shorter than a ``ring_clk`` cycle may never reach the ring domain. The
        ring then sent no transfer, and the core ran without its configuration.
@@ -205,4 +206,4 @@ Three more cases were found by reading the fixed plan.
 The testbench runs are those of ``make sim``, and a case is named by the step that its run prints
 in the log. The statuses of the runs come from ``make sim`` at commit 8ff0168, in which all
 twelve runs passed with four banks, and the same twelve runs pass in the bench group of run
-signoff-3.
+signoff-4.

@@ -447,16 +447,21 @@ The skew target follows from the hold budget of a direct connection between two 
 a scan hop. At FF a scan flop's clock-to-output is 31 ps, its scan input needs up to 5 ps of
 hold, and the hold uncertainty is 8 ps, so such a connection absorbs 18 ps of capture clock
 arriving late before it needs a delay cell. The tree's delays at FF are about 0.53 of those at
-SS, so the target is 35 ps of register skew at SS (18 ps at FF). Registers of one clock gate's
-group or one leaf share a branch and stay within 20 ps of each other, and the scan chains
-follow the clock nets, so most direct connections stay inside that figure.
+SS, so the target is 35 ps of register skew at SS (18 ps at FF). Registers of one leaf share a
+branch and stay within a few picoseconds of each other, and the scan chains follow the clock
+nets, so most direct connections stay inside that figure.
 
-The tree builder balances the clock gates' branches against the ungated tree coarsely. After
-the tree is built, each gate's clock pin therefore moves to the point of a nearby ungated tree
-net whose arrival brings its group's mean to the mean of the ungated registers at SS. The
-ungated tree itself keeps the builder's spread, about 80 ps at SS between its near and far
-leaves, and the whole tree does not reach the 35 ps target (see the run records). Hold repair
-covers the rest.
+The tree builder leaves the leaf buffers of a gate's subtree at the subtree's branch points, up
+to 57 um from their sinks, so the tree stage first moves every leaf buffer more than 10 um from
+the median of its sinks onto it; the leaf wires then stay short and the clock slew limit holds
+on every clock pin. The tree builder also balances the clock gates' branches against the ungated
+tree coarsely. After the tree is built, each gate's clock pin therefore moves to the point of a
+nearby ungated tree net whose arrival brings its group's mean to the mean of the ungated
+registers at SS. The ungated tree itself keeps the builder's spread, about 70 to 80 ps at SS
+between its near and far leaves, and the largest gate groups (each bank's read and write data
+registers) spread over 30 to 68 ps inside their own subtrees, so the whole tree does not reach
+the 35 ps target: sign-off measures 97.1 ps at SS on the final block (run signoff-4, with the
+attempts in the run records). Hold repair covers the rest.
 
 Port registers must stay within 50 ps of the register mean at every corner. The tree stage
 moves each ungated port register to the tree point nearest the mean, and gives those that no

@@ -229,3 +229,92 @@ stayed 69.2 ps late: the port register step looked registers up by their timing 
 brackets the database escapes, so it found and moved only registers without brackets in their
 names. The step now escapes the name and picks a single tap point, and the run was stopped in
 global routing and restarted from the tree.
+
+Run cts-12
+----------
+
+Commit 88c4e8c, the tree and global routing stages (``flow/scripts/cts.tcl`` and
+``flow/scripts/groute.tcl`` with ``THREADS=6``) on the placed block of the third pass, which the
+fourth pass reproduced bit for bit.
+
+Reading the routed block of signoff-3 found the cause of the clock slew miss: the four flush
+FIFO leaves over the limit had their buffers 39 to 54 um from the middle of their sinks, and
+their sinks within about 15 um of each other. The tree builder had left the leaf buffers of each
+gate's subtree at the subtree's branch points, near the gate. The whole distance was therefore
+leaf wire, which the global router lays on the signal layers (27.8 um of M2 on the worst leaf),
+with every sink on it. Driver upsizing could not help, since the slew built up along the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf of signoff-3 (TT)
+     - Driver
+     - Sinks
+     - Driver to sinks' middle (um)
+     - Slew at the driver (ps)
+     - Worst sink slew (ps)
+   * - bank 1 flush FIFO entry 3
+     - BUFx24
+     - 14
+     - 40.8
+     - 9.8
+     - 67.4
+   * - bank 3 flush FIFO entry 2
+     - BUFx24
+     - 11
+     - 54.4
+     - 10.0
+     - 61.2
+   * - bank 1 flush FIFO entry 1
+     - BUFx16f
+     - 13
+     - 38.9
+     - 13.0
+     - 54.5
+   * - bank 3 flush FIFO entry 3
+     - BUFx12
+     - 9
+     - 38.2
+     - 15.7
+     - 53.9
+
+The tree stage now moves every leaf buffer more than 10 um from the median of its sinks onto
+it, before the SRAM buffers, the slew sizing and the gate balancing. The distance then lies on
+the net above, which drives buffer pins only and is routed on the clock layers (M4 and up).
+
+.. code-block:: text
+
+   Clock: 51 leaf buffers moved to the median of their sinks, the farthest by 56.9 um
+   Clock: balance round 5, gate group means 361.8 to 413.7 ps before it, 1 gates moved, ungated mean now 397.8 ps
+   [INFO RSZ-0032] Inserted 3671 hold buffers.
+   Timing at cts, slow corner: setup WNS 9.2 ps, hold WNS 13.0 ps
+   Clock clk at slow: 7815 registers, insertion mean 390.6 ps, min 336.6, max 444.0, skew 107.4 ps
+   Timing at groute: WNS 2.3 ps, TNS 0.0 ps, register to register 2.3 ps
+
+Against the same stages of the third pass (cts-11, groute-3): register skew at the tree 116.8 to
+107.4 ps, hold buffers at the tree 3,491 to 3,671 and at global routing 2,268 to 2,029. The run
+decided the change; the fourth pass (cts-14 onwards) carries it.
+
+Run cts-13
+----------
+
+Commit d54c970 on a side branch, never merged: a third attempt at the register skew target, run
+as ``make signoff THREADS=6`` in a fresh clone and stopped in detailed routing once the global
+route had decided it. After the gate balancing, each leaf buffer whose sinks missed the ungated
+registers' mean by more than 10 ps moved its input to a point of its own tree (the ungated tree,
+or its gate's subtree) whose arrival brought them onto it, in three rounds.
+
+.. code-block:: text
+
+   Clock: leaf round 1, leaf means 359.5 to 466.0 ps before it, 50 leaves moved, ungated mean now 397.2 ps
+   Clock: leaf round 3, leaf means 374.7 to 468.3 ps before it, 6 leaves moved, ungated mean now 396.4 ps
+   [INFO RSZ-0032] Inserted 3627 hold buffers.
+   Clock clk at slow: 7815 registers, insertion mean 391.5 ps, min 336.6, max 428.7, skew 92.1 ps
+
+Register skew at the tree fell from 107.4 to 92.1 ps, but global routing then added 2,563 hold
+buffers against 2,029, so the two stages together placed 6,190 against 5,700. The change was not
+taken. On the tree of cts-13 the ungated registers alone spread over 72 ps on estimated wires,
+and the largest gate groups (the read and write data registers of each bank, 380 to 504
+registers) over 30 to 68 ps each, so the 35 ps target needs a tree built for it (for instance one
+gate for each branch of the large groups, or the gated nets built with the ungated tree's
+insertion delay as their target), which was not tried.

@@ -62,3 +62,61 @@ Run signoff-3 judged the ECO revision with ``signoff/dlt_eco.toml``: 28 checks p
 check among them, and the clock slew at TT stays open as in the base, since the tree is frozen
 (67.4 ps on the same 15 pins). The ECO's own checks all passed and each failed on its broken
 input (runs/signoff.rst).
+
+Run eco-2
+---------
+
+``make eco THREADS=8`` at commit d51f3b7, as part of run signoff-4 in a fresh clone, on the base's
+final block of run final-4. The same script as eco-1; it took about 13 minutes, 8 of them in the
+detailed router.
+
+.. code-block:: text
+
+   Ports at base, event inputs: setup 97.7, hold 54.8, setup 287.0, hold 12.8 ps (slow setup and hold, fast setup and hold)
+   Ports at base, flush outputs: setup 196.5, hold 111.7, setup 317.8, hold 58.2 ps (slow setup and hold, fast setup and hold)
+   Ports at base, hint outputs: setup 271.8, hold 127.8, setup 414.5, hold 66.0 ps (slow setup and hold, fast setup and hold)
+   ECO: 0 event input and 0 flush output endpoints under 10 ps of slack
+   ECO: 0 new or resized cells legalized
+   ECO: 30 nets to route again
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: 0 violations left by the detailed router, log build/dlt_eco/logs/6_eco_droute.log
+   Timing at eco, slow corner: setup WNS 3.5 ps, hold WNS 14.1 ps
+   Timing at eco, fast corner: setup WNS 287.0 ps, hold WNS 9.2 ps
+   Ports at eco, event inputs: setup 97.7, hold 54.8, setup 287.0, hold 12.8 ps (slow setup and hold, fast setup and hold)
+   Ports at eco, flush outputs: setup 196.5, hold 111.7, setup 317.8, hold 58.2 ps (slow setup and hold, fast setup and hold)
+   Ports at eco, hint outputs: setup 262.9, hold 134.4, setup 406.9, hold 70.0 ps (slow setup and hold, fast setup and hold)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO (base block, ECO constraints)
+     - After the ECO
+   * - Setup WNS at SS
+     - +3.5 ps
+     - +3.5 ps
+   * - Hold WNS at SS and FF
+     - +14.1 ps and +9.2 ps
+     - +14.1 ps and +9.2 ps
+   * - Event inputs at 500 ps, setup at SS
+     - +97.7 ps
+     - +97.7 ps
+   * - Flush outputs at 500 ps, setup at SS
+     - +196.5 ps
+     - +196.5 ps
+   * - Hint outputs at 400 ps, setup at SS
+     - +271.8 ps (east edge)
+     - +262.9 ps (north edge)
+   * - Cells added, moved, resized
+     - n/a
+     - 0, 0, 0
+   * - Nets rerouted
+     - n/a
+     - 30
+
+The ECO again repaired nothing and changed no cell: 0 of the 1,555 instances that
+signoff/dlt_eco.toml allows (3% of final-3's 51,837; the own cell budget check allows 1,564,
+3% of final-4's 52,144). Run signoff-4 judged the revision: ``SIGNOFF PASS dlt_eco``, 29 checks
+passed, the frozen check among them, and the ECO's own checks passed and failed on their broken
+inputs (runs/signoff.rst).

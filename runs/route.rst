@@ -214,3 +214,73 @@ among them the flush FIFO leaves that miss the clock slew at TT, but the moved h
 earlier, and the repair found 1,081 endpoints short of hold and inserted 2,544 hold buffers.
 Global routing then left 8 nets with pins outside their guides, and the stage stopped. The change
 was not committed.
+
+Fourth pass: runs synth-3 to final-4
+------------------------------------
+
+Commit d51f3b7, ``make signoff THREADS=8`` in a fresh clone with an empty build folder, the run
+that signoff-4 judged (137 minutes in all, of which 71 to the final block). Synthesis, the
+floorplan and placement reproduced the third pass's databases byte for byte; the tree stage moved
+51 leaf buffers to their sinks (run cts-12 describes the change).
+
+.. code-block:: text
+
+   Clock: 51 leaf buffers moved to the median of their sinks, the farthest by 56.9 um
+   [INFO RSZ-0032] Inserted 3671 hold buffers.
+   Timing at cts, slow corner: setup WNS 9.2 ps, hold WNS 13.0 ps
+   [INFO RSZ-0032] Inserted 1745 hold buffers.
+   [INFO RSZ-0032] Inserted 284 hold buffers.
+   Timing at groute: WNS 2.3 ps, TNS 0.0 ps, register to register 2.3 ps
+   Timing at route, slow corner: setup WNS -3.5 ps, hold WNS 12.6 ps
+   Timing at route, fast corner: setup WNS 293.7 ps, hold WNS 5.6 ps
+   Fix: 17 cells added, 1 resized, 44 nets to route again
+   Fix: 0 violations left by the detailed router, listed in build/dlt/reports/fix_drc.rpt
+   Timing at fix, slow corner: setup WNS 3.5 ps, hold WNS 14.1 ps
+   Timing at fix, fast corner: setup WNS 293.0 ps, hold WNS 9.2 ps
+   Slew: 0 pins over their limit after the repair
+   Fix: stage took 22.4 minutes
+   Clock clk at slow: 7815 registers, insertion mean 388.6 ps, min 334.6, max 435.8, skew 101.2 ps
+   Clock clk at slow: port registers up to 38.3 ps from the mean, within the 50.0 ps limit (u_east.u_flush.transfer_valid$_SDFF_PN0_)
+
+Detailed routing (run route-5) ended with 0 violations and left 17 setup endpoints up to 3.5 ps
+short at SS on the extracted wires; the routed repair (run fix-6) added 3 slew buffers and 14
+hold buffers, resized one cell and closed them. The stage's slack again equals sign-off's
+(signoff-4: setup +3.5 ps at SS, hold +9.2 ps at FF).
+
+The final block (run final-4) holds 52,144 instances without fill: 45,022 logic cells, 11,171 of
+them buffers and delay cells, 7,110 taps and 12 macros: 307 logic cells more than final-3 (44,715,
+10,864 of them buffers and delay cells), and 305 more hold buffers (6,429 against 6,124).
+
+Clock slew on the routed leaves, read with the flow's extraction at TT on the routed block
+before the repair, fell as intended: the worst leaf is now ``clkbuf_leaf_91_clk_regs`` at 47.2 ps
+(11 sinks up to 63.5 um from its driver, the same as in final-3), and no
+flush FIFO leaf is above 33.4 ps. Sign-off reads 53.85 ps at TT as the worst clock pin
+(signoff-4), against 67.4 ps in signoff-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-3 (signoff-3)
+     - final-4 (signoff-4)
+   * - Clock slew at TT, worst clock pin
+     - 67.4 ps, 15 pins over 60
+     - 53.85 ps, 0 pins over
+   * - Setup WNS at SS
+     - +15.6 ps
+     - +3.5 ps
+   * - Hold WNS at FF
+     - +8.2 ps
+     - +9.2 ps
+   * - Port register spread at SS (sign-off)
+     - 45.4 ps
+     - 37.9 ps
+   * - Register skew at SS (clock report)
+     - 119.1 ps
+     - 101.2 ps
+   * - Hold buffers at the tree, global routing, routed repair
+     - 3,491, 2,268, 77
+     - 3,671, 2,029, 14
+   * - Logic cells, of them buffers and delay cells
+     - 44,715, 10,864
+     - 45,022, 11,171

@@ -7,6 +7,8 @@ uncertainty, hold at SS and FF with 8 ps. Before the clock tree, clocks are idea
 judged. Area is the standard-cell area without the macros (16,854 um2).
 The third pass (place-4 to final-3) ran in an emptied build/dlt. It was stopped twice after
 the tree (runs cts-9 and cts-10) and restarted from the tree stage once its script was fixed.
+The fourth pass (synth-3 to final-4) is the flow part of run signoff-4, one ``make signoff`` in a
+fresh clone with an empty build folder.
 Register skew is the spread of the register clock arrivals at SS that the stage's clock report
 gives, and the buffers and delay cells are counted in the final netlist.
 
@@ -337,6 +339,102 @@ gives, and the buffers and delay cells are counted in the final netlist.
      - 119.1
      - 10,864
      - runs/route.rst
+   * - cts-12
+     - 88c4e8c
+     - Clock tree with leaf buffers at their sinks, and global route (``THREADS=6``, third pass's placed block)
+     - +2.3 (groute)
+     - 0
+     - +15.0 (FF, groute)
+     - 0
+     - n/a
+     - not kept
+     - 107.4
+     - not counted
+     - runs/cts.rst
+   * - cts-13
+     - d54c970 (side branch, not merged)
+     - As cts-12 with leaf balancing, and global route (``THREADS=6``); stopped in detailed routing
+     - +1.8 (groute)
+     - 0
+     - +15.0 (FF, groute)
+     - 0
+     - n/a
+     - not kept
+     - 92.1
+     - not counted
+     - runs/cts.rst
+   * - synth-3, place-5
+     - d51f3b7
+     - Synthesis, floorplan and placement of the fourth pass, identical to the third pass's databases
+     - +4.4 (place)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - n/a
+     - not counted
+     - runs/route.rst
+   * - cts-14
+     - d51f3b7
+     - Clock tree with leaf buffers at their sinks, and repair, fourth pass
+     - +9.2
+     - 0
+     - -8.5 (FF)
+     - not run
+     - not run
+     - not kept
+     - 107.4
+     - not counted
+     - runs/route.rst
+   * - groute-4
+     - d51f3b7
+     - Global route and repair in two rounds, no overflow
+     - +2.3
+     - 0
+     - +15.0 (FF)
+     - 0
+     - n/a
+     - not kept
+     - not measured
+     - not counted
+     - runs/route.rst
+   * - route-5
+     - d51f3b7
+     - Detailed route and fill
+     - -3.5 (extracted, in fix-6)
+     - not kept
+     - +5.6 (FF, extracted)
+     - 0
+     - 0
+     - not kept
+     - not measured
+     - not counted
+     - runs/route.rst
+   * - fix-6
+     - d51f3b7
+     - Routed repair on extracted wires, every signal wire routed again
+     - +3.5 (extracted)
+     - 0
+     - +9.2 (FF, extracted)
+     - n/a
+     - 0
+     - not kept
+     - not measured
+     - not counted
+     - runs/route.rst
+   * - final-4
+     - d51f3b7
+     - Netlist, GDS, extraction
+     - +3.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (router)
+     - 6,817 (sign-off's cell area)
+     - 101.2
+     - 11,171
+     - runs/route.rst
 
 Sign-off runs on the sources and the placed database:
 
@@ -393,3 +491,11 @@ Sign-off runs on the sources and the placed database:
      - Both SIGNOFF FAIL on the one open item, which the release bars do not allow: base 28
        checks passed, ECO revision 29; failed: clocks (slew 67.4 ps at TT). The record check
        passed on both, so the committed figures were reproduced
+   * - signoff-4
+     - d51f3b7
+     - ``make signoff THREADS=8`` in a fresh clone with an empty build folder: the flow from synthesis (synth-3 to final-4), both revisions' views, ``signoff run signoff/dlt.toml --record`` and ``signoff run signoff/dlt_eco.toml --record`` with every own check
+     - Both SIGNOFF PASS: base 28 checks passed, ECO revision 29 (frozen among them). Setup +3.5 ps at SS, hold +9.2 ps at FF, clock slew 53.85 ps at TT. 137 minutes, exit status 0. Record in runs/signoff.rst
+   * - eco-2
+     - d51f3b7
+     - ``make eco THREADS=8`` (part of signoff-4)
+     - 0 cells added, moved or resized, 30 hint nets rerouted, 0 router violations. Record in runs/eco.rst

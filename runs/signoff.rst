@@ -446,6 +446,116 @@ net over 60 ps at SS in the routed repair, which moved the arrivals of half of e
 and left 1,081 endpoints short of hold; the repair's 2,544 hold buffers then left 8 nets with
 pins outside their guides and the stage stopped. That attempt was not taken into the flow.
 
+Run signoff-4
+-------------
+
+``make signoff THREADS=8`` at commit d51f3b7 in a fresh clone whose build folder was an empty
+directory, with an empty home directory and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` set:
+the one uninterrupted run from a clean checkout. It built the base from synthesis to GDS (runs
+synth-3 to final-4, runs/route.rst), wrote the hand-off views of both revisions, built the ECO
+revision (run eco-2), ran ``signoff run signoff/dlt.toml --record``, the own checks on the base,
+``signoff run signoff/dlt_eco.toml --record`` and the ECO's own checks. It took 137 minutes and
+ended ``make signoff: every step passed`` with exit status 0. signoff/pending was empty. The base
+run's own lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 33 s
+   PASS  crossings    6 of 6 items passed, 83 s
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 104 s
+   PASS  rtl          6 of 6 items passed, 203 s
+   PASS  grid         7 of 7 items passed, 258 s
+   PASS  lvs          7 of 7 items passed, 320 s
+   PASS  placement    4 of 4 items passed, 354 s
+   PASS  macros       7 of 7 items passed, 389 s
+   PASS  gatesim      24 of 24 items passed, 393 s
+   PASS  electrical   13 of 13 items passed, 398 s
+   PASS  parasitics   3 of 3 items passed, 400 s
+   PASS  corners      11 of 11 items passed, 401 s
+   PASS  slack        36 of 36 items passed, 401 s
+   PASS  power        4 of 4 items passed, 450 s
+   PASS  mutants      2 of 2 items passed, 521 s
+   PASS  drc          3 of 3 items passed, 593 s
+   PASS  clocks       16 of 16 items passed, 664 s
+   PASS  constrained  19 of 19 items passed, 664 s
+   PASS  exceptions   3 of 3 items passed, 664 s
+   PASS  sdc          21 of 21 items passed, 664 s
+   PASS  ir           2 of 2 items passed, 719 s
+   PASS  routing      5 of 5 items passed, 871 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dlt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO revision's run passed the same checks and the frozen check (5 of 5, with the 30 hint pins
+excepted) and ended ``SIGNOFF PASS dlt_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record``. Its goals held ``cells_added + cells_moved`` at 0 against 1,555.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - signoff-2 (final-2)
+     - signoff-3 (final-3)
+     - signoff-4 (final-4)
+   * - Setup at SS
+     - -5.0 ps, 10 endpoints
+     - +15.6 ps
+     - +3.5 ps
+   * - Hold at FF
+     - -2.6 ps, 1 endpoint
+     - +8.2 ps
+     - +9.2 ps
+   * - Clock slew at TT
+     - 81.5 ps, 17 pins
+     - 67.4 ps, 15 pins (open)
+     - 53.85 ps, 0 pins over 60
+   * - Port skew at SS
+     - 58.9 ps
+     - 45.4 ps
+     - 37.9 ps
+   * - Data slew
+     - 366 ps, 37 to 43 pins
+     - under 320 ps everywhere
+     - 265 ps worst, under 320 ps everywhere
+   * - Register skew at SS
+     - 172.2 ps
+     - 112.9 ps
+     - 97.1 ps (101.2 ps in the final stage's clock report)
+   * - Buffers and delay cells
+     - 11,740
+     - 10,864
+     - 11,171
+   * - Static IR drop, VDD and VSS
+     - 1.34% and 1.06% (rerun with 56 feed points a rail)
+     - 1.34% and 1.06%
+     - 1.34% and 1.06%
+   * - DRC markers in rules stock blocks break
+     - 93,027 in 18 rules
+     - 93,434 in 17 rules
+     - 93,423 in 17 rules
+   * - Power at TT
+     - 102.2 mW
+     - 102.6 mW
+     - 102.6 mW
+
+The own checks on the base: the scan shift simulation passes all 16 chains (0 mismatches) and
+fails on the broken copy (64 mismatches on chain 3); the four-state run passes; the SLVT share is
+7.0% of instances with fill counted; the floorplan and scan check passes every rule,
+``chain_ends`` among them; the shift timing run with ``scan_en`` free passes at SS (hold
++24.7 ps) and FF (hold +9.2 ps) and fails on the copy with a gate cut from the tree (87
+endpoints); the ECO budget check passes (event inputs +93.8 ps and flush outputs +200.4 ps at
+500 ps) and fails at 900 ps. On the ECO revision the SDC budget, cell budget (0 of 1,564, 3% of
+52,144), clock tree, fixed objects and hint pin checks pass and each fails on its broken input.
+
+The clock slew at TT, open since signoff-1, closed at its cause: the flush FIFO leaves' buffers
+now sit at their sinks (run cts-12), and the worst clock pin reads 53.85 ps against 60. The
+release bars were run on these blocks as run release-2.
+
 Run release-1
 -------------
 
