@@ -880,9 +880,10 @@ hint pins need only short new routes. The ECO has a separate sign-off configurat
 same limits and a table of what must stay frozen. The locked 400 and 420 ps budgets bind first,
 and a script of the project checks the 500 ps values in the ECO's constraints.
 
-The ECO needs no RTL or test change. The base's event inputs keep about 110 ps and its flush
-outputs about 190 ps at the 500 ps budgets, so the ECO script repairs nothing, moves only the
-30 hint pins and routes their nets again. The hint pins land on M5 above their output flops.
+The ECO needs no RTL or test change. The base's event inputs keep about 95 ps and its flush
+outputs about 195 ps at the 500 ps budgets (run eco-2), so the ECO script repairs nothing, moves
+only the 30 hint pins and routes their nets again. The hint pins land on M5 above their output
+flops.
 
 Model checking
 --------------

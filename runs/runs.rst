@@ -499,3 +499,8 @@ Sign-off runs on the sources and the placed database:
      - d51f3b7
      - ``make eco THREADS=8`` (part of signoff-4)
      - 0 cells added, moved or resized, 30 hint nets rerouted, 0 router violations. Record in runs/eco.rst
+   * - release-2
+     - 55bdc36 (flow inputs of d51f3b7)
+     - ``make release THREADS=8`` on the blocks of signoff-4
+     - Both SIGNOFF PASS: base 29 checks passed, ECO revision 30; the record check reproduced the
+       committed figures of both. Record in runs/signoff.rst

@@ -572,3 +572,21 @@ slew at TT fails both:
 
 The record check passed on both, so the figures in runs/signoff.csv were reproduced by a second
 run of sign-off on the same blocks.
+
+Run release-2
+-------------
+
+``make release THREADS=8`` (``signoff run signoff/dlt.toml --release`` and ``signoff run
+signoff/dlt_eco.toml --release``) on the blocks of run signoff-4, in the same clone at commit
+d51f3b7 with runs/signoff.csv as signoff-4 recorded it (committed in 55bdc36). 26 minutes, exit
+status 0:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both revisions pass the release bars, and the record check reproduced every committed figure of
+both (setup +3.5 ps, hold +9.2 ps, power 102.61 mW, 0 ECO cells changed among them).

@@ -11,7 +11,9 @@ makes three changes, which *Deneb-DLT specification*, section ECO revision, desc
 | Edge of `hint_valid`, `hint_ready`, `hint_page[27:0]` | east, north end | north, east half |
 
 The clock tree is frozen, and the macros, the keep-out and every other pin stay where they are.
-At most 3% of the base's instances without fill may be added or moved (1,555 of the 51,837 of run final-3).
+At most 3% of the base's instances without fill may be added or moved. signoff/dlt_eco.toml
+bounds the sum at 1,555 (3% of the 51,837 of run final-3, 2.98% of the 52,144 of run final-4),
+and the own cell budget check takes 3% of the base block it reads (1,564 for final-4).
 
 ## Running the ECO
 
