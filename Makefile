@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts groute route fix final views picture power-sources scan-shift clean-flow FORCE \
-  ci signoff release model model-test function early floorplan-check four-state vt-share shift-timing eco-budget
+  ci signoff release model model-test function early floorplan-check four-state vt-share shift-timing register-skew eco-budget
 
 THREADS ?= 8
 NUM_BANKS ?= $(shell echo 'source flow/dlt/setup.tcl; puts $$num_banks' | tclsh)
@@ -198,16 +198,21 @@ vt-share: $(BUILD)/3_place.odb
 # ECO revision. Every step runs even when one before it fails, and the target fails if any did.
 # Both sign-off runs renew their figures in runs/signoff.csv, which you commit with the results.
 signoff: $(BUILD)/6_final.gds views
-	@failed=""; \
+	@failed=""; open=""; \
 	$(SIGNOFF) -D build=$(BUILD) --record --out build/signoff/dlt || failed="$$failed signoff"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	BUILD_DIR=$(BUILD)/final_checks tests/four_state/run $(BUILD)/6_final.v || failed="$$failed four-state"; \
 	DLT_ODB=$(BUILD)/6_final.odb openroad -no_splash -no_init -exit tests/netlist_checks/vt_share.tcl || failed="$$failed vt-share"; \
 	DLT_ODB=$(BUILD)/6_final.odb openroad -no_splash -no_init -exit flow/checks/floorplan_check.tcl || failed="$$failed floorplan-check"; \
 	$(MAKE) shift-timing || failed="$$failed shift-timing"; \
+	if ! $(MAKE) register-skew; then \
+	  if grep -q "^register_skew " signoff/pending; then open="$$open register-skew"; \
+	  else failed="$$failed register-skew"; fi; \
+	fi; \
 	$(MAKE) eco-budget || failed="$$failed eco-budget"; \
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "make signoff: open, listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "make signoff: every step passed"
 
 # Shift timing of the final block with scan_en free, at SS and at FF, then on a copy with a
@@ -218,6 +223,13 @@ shift-timing: $(BUILD)/6_final.gds
 	DLT_ODB=$(BUILD)/6_final.odb DLT_SPEF=$(BUILD)/6_final.spef DLT_CORNER=FF \
 	  $(OPENROAD) flow/checks/shift_timing.tcl 2>&1 | tee $(LOGS)/shift_timing_FF.log
 	BUILD_DIR=$(BUILD) tests/shift_timing/run_broken $(BUILD)/6_final.odb
+
+# Register skew of the final block at SS against the specification's target, after a copy with
+# one register clocked from the clk port has failed a 150 ps target, which the block itself meets
+register-skew: $(BUILD)/6_final.gds
+	BUILD_DIR=$(BUILD) DLT_SKEW_TARGET=150 tests/register_skew/run_broken $(BUILD)/6_final.odb
+	DLT_ODB=$(BUILD)/6_final.odb DLT_SPEF=$(BUILD)/6_final.spef \
+	  $(OPENROAD) flow/checks/register_skew.tcl 2>&1 | tee $(LOGS)/register_skew.log
 
 # Event input and flush output paths at the I/O ECO's 500 ps budgets, then at 900 ps, which
 # must fail

@@ -207,3 +207,100 @@ The testbench runs are those of ``make sim``, and a case is named by the step th
 in the log. The statuses of the runs come from ``make sim`` at commit 8ff0168, in which all
 twelve runs passed with four banks, and the same twelve runs pass in the bench group of run
 signoff-4.
+
+Clock tree of release 1.1
+-------------------------
+
+The clock plan of release 1.1 (*Deneb-DLT specification*, section Clocking) changes the clock
+structure, so it was reviewed in the same way before the tree was built, with only the
+requirements and the Clocking section as input. The cases worked were a large gate group's
+copies, the skew and insertion budgets at SS and FF, hold of the macros' inputs and outputs,
+scan hops between gated and ungated flops, and the frozen tree of the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 20 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The skew target leaves OCV out of the hold budget. A scan hop between two flops whose
+       clock paths part at the root has 18 ps at FF, and 5% OCV on the 138 ps below the trunk
+       on each side takes 13.8 ps of it, so such a hop fails with far less than 35 ps of skew.
+     - High
+     - None to the target, which measures the tree. Hold repair at SS and FF runs with OCV and
+       buffers the hops that part high. Chains are stitched by location, so most hops share a
+       leaf or the net above it. The hold buffer count is the measure of what is left.
+     - Runs cts-17 and groute-6 (hold buffers by endpoint pin), and sign-off's hold at SS and
+       FF in run signoff-5.
+     - STATUS_C1
+   * - C2
+     - With the 40 ps macro lead at FF, a macro data input fed straight from a register 9 ps
+       early, with OCV on both clock paths, would miss hold by up to 15 ps, and most of the
+       1,656 macro inputs would need delay cells again.
+     - High
+     - None to the lead. Every macro input is fed through the write data and address logic,
+       which adds more than the shortfall.
+     - Run groute-5 (hold buffers by endpoint pin) and sign-off's hold at FF in run signoff-5.
+     - STATUS_C2
+   * - C3
+     - The lead also brings the macro outputs earlier, and the plan gave no clock-to-output for
+       the macro, so hold at the registers that capture ``rd_out`` was not shown.
+     - Medium
+     - The macro's view gives 218 ps from ``clk`` to ``rd_out`` at every corner (196 ps with
+       the 10% hold derate), more than the 153 ps that the worst case needs at SS with an
+       80 ps lead. Figures on the typical view are estimates.
+     - Sign-off's hold at SS and FF in run signoff-5.
+     - STATUS_C3
+   * - C4
+     - Moving a port register to another tree net, or giving it a buffer of its own, would
+       drop its clock gate if the register is gated.
+     - Medium
+     - Only ungated port registers move on their own. A gated one moves with its leaf gate.
+       The tree stage ends by checking that every gated register sits behind a copy of its
+       own gate, and stops otherwise.
+     - The check in ``flow/dlt/clock.tcl`` (it stopped the first trial with dummy loads, run
+       cts-16) and sign-off's equivalence in run signoff-5.
+     - STATUS_C4
+   * - C5
+     - Balancing at SS alone can leave leaves apart at FF, because wire delay does not scale
+       with the corner while cell delay does.
+     - Medium
+     - The skew target is set and checked at SS, where the specification derives it. The flow's
+       clock report gives the FF spread of each run beside it.
+     - ``flow/scripts/clock_report.tcl`` in every tree and final stage.
+     - STATUS_C5
+   * - C6
+     - A scan hop from a ``ring_clk`` flop to a ``clk`` flop would see the whole difference of
+       the two trees' insertion.
+     - Medium
+     - None needed. Each chain shifts flops of one clock only, and the floorplan check holds
+       the chains to that.
+     - Floorplan check rule ``chains`` and the shift timing check.
+     - STATUS_C6
+   * - C7
+     - That the flush outputs meet the ECO's 500 ps budget in the base is stated, not derived.
+     - Medium
+     - The ECO budget check times the base's event inputs and flush outputs at 500 ps.
+     - ``make eco-budget`` in run signoff-5.
+     - STATUS_C7
+   * - C8
+     - The leaf gates and buffers sit among the logic, so an ECO that adds or legalizes cells
+       could move or resize one and break the freeze.
+     - Low
+     - The ECO locks every unchanged cell around legalization, and sign-off's ``[frozen]``
+       check compares the clock tree with the base.
+     - Run eco-3 and the ``frozen`` check of ``dlt_eco`` in run signoff-5.
+     - STATUS_C8
+   * - C9
+     - The OCV loss of a pair that parts at the root was given for registers at the mean only,
+       and assumed common path pessimism removal.
+     - Low
+     - The specification gives the loss as a tenth of the insertion below the trunk plus the
+       spread, with the common trunk removed by sign-off's reconvergence pessimism removal.
+     - None (a figure of the plan).
+     - Fixed in the specification.

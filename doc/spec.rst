@@ -435,49 +435,88 @@ signals and holds the block's supply pins. The grid and its drop are given under
 Clocking
 --------
 
-``clk`` enters on the west edge and drives one balanced tree over the whole core. The macros' clock
-pins get no tree of their own. They hang on the register tree with a planned early arrival of about
-40 ps. The macros need 50 ps of hold on their inputs, and at FF a register's clock-to-output is only
-about 30 ps. With the 8 ps hold uncertainty and aligned clocks, the inputs would be about 28 ps
-short. The early arrival covers that without hold buffers on the 1,656 macro input pins. It costs
-the paths into the macros 40 ps, which they can spare. It gives the same 40 ps to the read path in
-the first half of the merge loop, which the budget below does not count.
+``clk`` enters on the west edge and drives one tree over the whole core. The plan below sets the
+tree's structure and its targets. Release 1.1 builds it in ``flow/dlt/clock.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Plan
+   * - Root and trunk
+     - A ``BUFx16f`` beside the ``clk`` pin drives the trunk to the tree's root buffer at the
+       middle of the registers. The port's driver then sees only a short wire.
+   * - Register tree
+     - The tree builder builds one tree over all 7,815 ``clk`` registers, with every clock gate
+       taken off the net first, so that there are no gate subtrees to balance against the
+       ungated registers. Buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12``, and no dummy loads are
+       added, because the leaves are rebuilt afterwards.
+   * - Clock gates
+     - Each ``dlt_clock_gate`` instance is copied at the leaves. The registers under each net
+       above the leaves are grouped by their gate and split by location into leaves of at most
+       16 registers. A gated leaf is driven by a copy of its gate (``ICGx1`` to ``ICGx5``, with
+       the same enable and test enable), placed at the median of its registers, and an ungated
+       leaf by a leaf buffer. Both hang on the same net, so gated and ungated registers sit at
+       the same depth.
+   * - Balancing
+     - A leaf more than 8 ps from the register mean at SS moves to the tree net, within 40 um,
+       whose arrival brings it nearest the mean, and each leaf driver is then sized to the size
+       that brings its leaf nearest the mean, measured rather than assumed.
+   * - Macros
+     - Each macro's clock pin is taken off the tree before it is built. It gets a buffer beside
+       the pin, fed by a second buffer at a tree net whose arrival puts the pin 40 ps ahead of the
+       registers at FF.
+   * - Layers and rules
+     - Clock wires are estimated on M5 while the tree is built, and clock nets are routed on M4
+       and above. No non-default rule is applied, because repair after the tree stops with
+       ODB-0445 on nets that carry one.
+   * - ``ring_clk``
+     - A separate small tree in the west strip, over about 390 flops.
 
 The skew target follows from the hold budget of a direct connection between two flops, such as
 a scan hop. At FF a scan flop's clock-to-output is 31 ps, its scan input needs up to 5 ps of
 hold, and the hold uncertainty is 8 ps, so such a connection absorbs 18 ps of capture clock
 arriving late before it needs a delay cell. The tree's delays at FF are about 0.53 of those at
-SS, so the target is 35 ps of register skew at SS (18 ps at FF). Registers of one leaf share a
-branch and stay within a few picoseconds of each other, and the scan chains follow the clock
-nets, so most direct connections stay inside that figure.
+SS, so the target is 35 ps of register skew at SS (18 ps at FF), taken as the spread of the
+registers' late arrivals at SS with OCV. The target measures the tree and leaves OCV out of the
+hop's budget. A hop between flops whose clock paths part high in the tree also loses 5% of the
+insertion below the parting point on each side, and hold repair with OCV buffers those hops.
+Because the chains are stitched by location, most hops share a leaf or the net above it.
 
-The tree builder leaves the leaf buffers of a gate's subtree at the subtree's branch points, up
-to 57 um from their sinks, so the tree stage first moves every leaf buffer more than 10 um from
-the median of its sinks onto it; the leaf wires then stay short and the clock slew limit holds
-on every clock pin. The tree builder also balances the clock gates' branches against the ungated
-tree coarsely. After the tree is built, each gate's clock pin therefore moves to the point of a
-nearby ungated tree net whose arrival brings its group's mean to the mean of the ungated
-registers at SS. The ungated tree itself keeps the builder's spread, about 70 to 80 ps at SS
-between its near and far leaves, and the largest gate groups (each bank's read and write data
-registers) spread over 30 to 68 ps inside their own subtrees, so the whole tree does not reach
-the 35 ps target: sign-off measures 97.1 ps at SS on the final block (run signoff-4, with the
-attempts in the run records). Hold repair covers the rest.
+The insertion target follows from OCV. Each launch and capture path carries 5% on the part of
+the tree that it does not share with the other. Sign-off removes the pessimism on the shared
+part, so a pair of registers that part at the root loses a tenth of the insertion below the
+trunk plus a tenth of the skew. Release 1.0 had a mean insertion of 390 ps at SS, about 70 ps of
+it in the trunk, and lost up to 42 ps that way. The target is 340 ps mean at SS, so that with
+the skew target no pair loses more than 30 ps.
 
-Port registers must stay within 50 ps of the register mean at every corner. The tree stage
-moves each ungated port register to the tree point nearest the mean, and gives those that no
-nearby point brings within 30 ps a clock buffer of their own, fed from a point up to 200 um
-away. Scan chains start and end on ungated flops, because the chain ends are port registers
-through the scan ports and a gated flop can move only with its whole group.
+The macros need 50 ps of hold on their inputs, and at FF a register's clock-to-output is only
+about 30 ps. With the 8 ps hold uncertainty and the 10% derate of the macros' typical view, the
+inputs would be about 33 ps short with aligned clocks. The 40 ps lead at FF covers that without
+delay cells on the 1,656 macro input pins. In release 1.0 the macro's buffer sat at its tap and
+drove up to 100 um of wire into the 25 fF pin. That wire's delay does not shrink at FF, the lead
+was gone there, and 3,565 of the 5,714 hold buffers stood on macro inputs. The lead is about 80
+ps at SS, which the paths into the macros can spare (118 ps of setup slack at 40 ps in release
+1.0). It gives the same time to the read path in the first half of the merge loop, which the
+budget below does not count.
+
+Port registers must stay within 50 ps of the register mean at every corner, which a tree within
+the skew target meets by itself. The tree stage still moves a port register that ends up more
+than 30 ps from the mean to a nearby tree net, and gives those that no nearby net brings within
+30 ps a clock buffer of their own. Scan chains start and end on ungated flops, because the chain
+ends are port registers through the scan ports.
 
 Port flops sit at their edges. The event input flops and the flush output flops therefore already
-meet the ECO's 500 ps budgets in the base, and the ECO need not move them.
-
-``ring_clk`` has a separate small tree in the west strip, over about 390 flops.
+meet the ECO's 500 ps budgets in the base, and the ECO need not move them. The ECO revision keeps
+the tree exactly as built, including every gate copy.
 
 ``dlt_clock_gate`` instances gate the bank queue entries, ``rd_q``, ``wd_q``, the record FIFOs, the
 east strip's transfer registers and the flush and hint queues. They are instantiated in the RTL
 for each gated group, and synthesis infers none, because the kit's inferred gate ties its test
-enable low and would break the shift.
+enable low and would break the shift. The gate copies at the leaves are made by the tree stage on
+the placed netlist and leave the RTL unchanged. Equivalence, the gate-level simulation and the
+scan shift simulation run on the final netlist with the copies.
 
 Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, and hold at SS and
 FF with 8 ps. The macros have only a typical timing view. Their arcs carry a 10% derate, and any

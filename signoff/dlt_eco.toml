@@ -30,11 +30,17 @@ keep = ["clock_tree", "ports", "pins", "outline"]
 except = ["hint_valid", "hint_ready", "hint_page"]
 reason = "the ECO moves the hint bus from the east edge to the east half of the north edge, above the hint output flops"
 
-# At most 3% of the base's 51,837 instances without fill (run final-3) may be added or moved
+# At most 3% of the instances may be added or moved. The bound is taken on the placed standard
+# cells alone, without taps and macros, so that it follows the base it is built on and is tighter
+# than 3% of all instances.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 1555
+
+[[goal]]
+figure = "eco_cells_changed_pct"
+value = "100.0 * (cells_added + cells_moved) / placed_cells"
+max = 3.0
 
 [[goal]]
 figure = "nets_rerouted"

@@ -18,65 +18,139 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [llength $srams] SRAM clock pins taken off clk"
 
+# Take every clock gate of clk off the net, with its registers on clk itself. The tree builder
+# then builds one register tree without gate subtrees, and the gates come back at its leaves.
+set gate_of {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clock_net} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set register [$iterm getInst]
+    if {[[$register getMaster] isBlock] || ![[$register getMaster] isSequential]
+        || [string match ICG* [[$register getMaster] getName]]} {
+      error "clock gate [$inst getName] drives [$register getName], which is not a register"
+    }
+    $iterm disconnect
+    $iterm connect $clock_net
+    dict set gate_of [$register getName] $inst
+  }
+  [$inst findITerm CLK] disconnect
+  lappend gates $inst
+}
+puts "Clock: [llength $gates] clock gates taken off clk, [dict size $gate_of] registers moved onto it"
+
 # Model clock wires on M5, because the platform's clock estimate of 51 ohm/um is M1-like
 set_wire_rc -clock -layer M5
 
-# Build one tree for clk from its west pin and a small one for ring_clk
+# Build one register tree for clk from its west pin and a small one for ring_clk
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
-# Move each leaf buffer to the median of its sinks. The tree builder leaves the leaf buffers of
-# a gate's subtree at the branch points of that subtree, and in run signoff-3 the four flush
-# FIFO leaves over the clock slew limit had their buffers 39 to 54 um from their sinks, so that
-# the whole distance was leaf wire: the router lays leaf nets on the signal layers (M2 and M3
-# there), with every sink hanging on it. At the median, that distance is on the net above,
-# which drives buffer pins only and is routed on the clock layers. The moves are legalized
-# with the repair buffers at the end of the stage.
-set leaf_reach [expr {10.0 * [$block getDbUnitsPerMicron]}]
-set leaf_moves 0
-set leaf_far 0.0
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+# Drive the trunk from a buffer beside the clk pin. The tree builder puts its root buffer at the
+# middle of the registers, 120 um from the pin, so the port's own driver saw the whole trunk wire
+# and the root buffer's input slewed at 142 ps in run cts-16.
+set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_trunk_buf]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $trunk_net
   }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
+}
+[$trunk_buffer findITerm A] connect $clock_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$trunk_buffer setLocation [expr {[$core xMin] + 1000}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$trunk_buffer setPlacementStatus PLACED
+
+# Place a cell centred on a point
+proc median_point {insts} {
   set xs {}
   set ys {}
-  set leaf 1
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+proc place_at {inst point} {
+  set master [$inst getMaster]
+  lassign $point x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# List the leaf drivers with their register loads
+proc leaf_sinks {inst} {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set sinks {}
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
-      set leaf 0
-      break
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|ICG)} [$master getName]] || [$master isBlock]} {
+      return {}
     }
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks $iterm
   }
-  if {!$leaf || [llength $xs] < 2} {
-    continue
-  }
-  set middle [expr {[llength $xs] / 2}]
-  set x [lindex [lsort -integer $xs] $middle]
-  set y [lindex [lsort -integer $ys] $middle]
-  set box [$inst getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-  if {$distance > $leaf_reach} {
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    set leaf_far [expr {max($leaf_far, $distance / double([$block getDbUnitsPerMicron]))}]
-    incr leaf_moves
-  }
+  return $sinks
 }
-puts [format "Clock: %d leaf buffers moved to the median of their sinks, the farthest by %.1f um" $leaf_moves $leaf_far]
+
+proc leaf_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && [llength [leaf_sinks $inst]] > 0} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+# Move each leaf driver more than 10 um from the median of its sinks onto it. The tree builder
+# leaves some leaf buffers at branch points, up to 57 um from their sinks, and in run signoff-3
+# the four leaves over the clock slew limit were such leaves, with the whole distance as leaf
+# wire on M2 and M3. At the median, that distance is on the net above, which drives buffer and
+# gate pins only. The moves are legalized with the repair buffers at the end of the stage.
+proc center_leaves {} {
+  set block [ord::get_db_block]
+  set reach [expr {10.0 * [$block getDbUnitsPerMicron]}]
+  set moves 0
+  set far 0.0
+  foreach inst [leaf_drivers] {
+    set sinks [lmap iterm [leaf_sinks $inst] {$iterm getInst}]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    lassign [median_point $sinks] x y
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance > $reach} {
+      place_at $inst [list $x $y]
+      set far [expr {max($far, $distance / double([$block getDbUnitsPerMicron]))}]
+      incr moves
+    }
+  }
+  puts [format "Clock: %d leaf drivers moved to the median of their sinks, the farthest by %.1f um" $moves $far]
+}
+
+center_leaves
 
 # Find the ungated tree nets of clk, each with the buffer that drives it
 set tree_nets {}
@@ -96,30 +170,45 @@ while {[llength $pending] > 0} {
   }
 }
 
-# Time the tree to find the register arrival at the slow corner
+# Time the tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc register_mean {} {
+proc register_mean {property} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match SDF* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+      lappend arrivals [get_property $pin $property]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc register_spread {label} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[string match SDF* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  puts [format "Clock: %s, %d registers at SS from %.1f to %.1f ps (1%% %.1f, 99%% %.1f), mean %.1f, spread %.1f ps" \
+    $label $count [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 100}]] \
+    [lindex $arrivals [expr {$count * 99 / 100}]] [expr {[tcl::mathop::+ {*}$arrivals] / $count}] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
-set register_mean [register_mean]
 
 set reach [expr {100.0 * [$block getDbUnitsPerMicron]}]
 set per_dbu [expr {0.5 / [$block getDbUnitsPerMicron]}]
 
-# List the ungated tree nets with the mean arrival of their sinks, leaving out nets whose slew
-# is already poor, since another load would slow every sink on them
+# List the ungated tree nets with the mean arrival of their sinks at SS and FF, leaving out
+# nets whose slew is already poor, since another load would slow every sink on them
 proc tree_taps {tree_nets} {
   set taps {}
   dict for {net buffer} $tree_nets {
     set points {}
-    set arrivals {}
+    set slow {}
+    set fast {}
     set slew 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -127,20 +216,27 @@ proc tree_taps {tree_nets} {
       }
       lappend points {*}[[$iterm getInst] getLocation]
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend slow [get_property $pin arrival_max_rise]
+      lappend fast [get_property $pin arrival_min_rise]
       set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
     }
-    if {[llength $arrivals] > 0 && $slew < 60.0} {
-      lappend taps [list $net $points [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    if {[llength $slow] > 0 && $slew < 60.0} {
+      lappend taps [list $net $points [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] \
+        [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]]
     }
   }
   return $taps
 }
-proc pick_tap {taps pin_x pin_y target reach per_dbu} {
+
+# Pick the tap whose arrival, at SS by default or at FF, is nearest the target, with a penalty for
+# distance
+proc pick_tap {taps pin_x pin_y target reach per_dbu {index 2}} {
   set best ""
   set best_score 1e18
   foreach tap $taps {
-    lassign $tap net points arrival
+    set net [lindex $tap 0]
+    set points [lindex $tap 1]
+    set arrival [lindex $tap $index]
     set distance 1e18
     set near {}
     foreach {x y} $points {
@@ -158,134 +254,6 @@ proc pick_tap {taps pin_x pin_y target reach per_dbu} {
   }
   return $best
 }
-
-
-# Give each SRAM a clock buffer of its own beside its clock pin, since a bare macro clock pin
-# (25 fF) on a leaf net slows the whole leaf. Feed the buffer from the ungated tree net whose
-# arrival puts the pin about 40 ps ahead of the registers at SS, which eases the macros' 50 ps
-# input hold. At FF the macro's clock, whose delay is mostly wire, arrives with the registers,
-# and hold repair buffers the pins that still miss.
-set taps [tree_taps $tree_nets]
-set sram_lead 40.0
-set sram_buffer BUFx8_ASAP7_75t_L
-set buffer_delay 40.0
-set master [[ord::get_db] findMaster $sram_buffer]
-set sram_taps {}
-foreach sram $srams {
-  set pin [$sram findITerm clk]
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set target [expr {$register_mean - $sram_lead - $buffer_delay}]
-  lassign [pick_tap $taps $pin_x $pin_y $target $reach $per_dbu] net arrival distance near
-  set name "[$sram getName]_clkbuf"
-  regsub -all {[\\\[\]]} $name "" name
-  regsub -all {\.} $name "_" name
-  set buffer [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block "${name}_net"]
-  $out setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  $pin connect $out
-  # The buffer sits at the tap, so that the tap net gains only a short stub and the buffer
-  # drives the wire to the macro
-  $buffer setLocation {*}$near
-  $buffer setPlacementStatus PLACED
-  lappend sram_taps $sram $buffer $net $pin_x $pin_y
-}
-
-# Measure the macro arrivals and move each buffer by the error, three times over
-foreach round {1 2 3} {
-  estimate_parasitics -placement
-  foreach {sram buffer net pin_x pin_y} $sram_taps {
-    set pin [get_pins "[$sram getName]/clk"]
-    set error [expr {[get_property $pin arrival_max_rise] - ($register_mean - $sram_lead)}]
-    puts [format "Clock: round %d, %s %.1f ps off" $round [$sram getName] $error]
-    if {abs($error) < 10.0} {
-      continue
-    }
-    set input [$buffer findITerm A]
-    set old [lsearch -inline -index 0 $taps [$input getNet]]
-    set target [expr {[lindex $old 2] - $error}]
-    lassign [pick_tap $taps $pin_x $pin_y $target $reach $per_dbu] net arrival distance near
-    if {$net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
-      $buffer setLocation {*}$near
-    }
-  }
-}
-estimate_parasitics -placement
-foreach {sram buffer net pin_x pin_y} $sram_taps {
-  set pin [get_pins "[$sram getName]/clk"]
-  puts [format "Clock: %s from %s, arrival %.1f ps against registers at %.1f ps" \
-    [$sram getName] [[[$buffer findITerm A] getNet] getName] [get_property $pin arrival_max_rise] $register_mean]
-}
-
-# Upsize the clock buffers whose sinks see more than the clock slew limit at SS, one size at a
-# time, since sign-off allows 60 ps at TT on every clock pin. The limit is taken 20 ps lower on
-# the estimated wires, because flush FIFO leaves kept under it read 85 ps at SS once routed in
-# the second full pass.
-set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-foreach round {1 2} {
-  set upsized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set index [lsearch -exact [lrange $sizes 0 end-1] $master]
-    set output [$inst findITerm Y]
-    if {$index < 0 || $output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-      continue
-    }
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
-      }
-    }
-    if {$slew > $clock_slew_limit - 20.0} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-      incr upsized
-    }
-  }
-  estimate_parasitics -placement
-  puts "Clock: round $round, $upsized clock buffers upsized for slew"
-}
-
-# Balance every gated branch against the ungated registers' mean at SS. The tree builder
-# balances gated against ungated branches coarsely, and the first full pass had gate groups
-# from 372 to 498 ps with 172 ps of skew. Each gate keeps its own subtree, and only the net
-# feeding its clock pin moves, to a point of a nearby ungated tree net whose arrival brings the
-# group's mean to the target. A tap net takes at most two gates a round, and one in later
-# rounds, since each new load delays its sinks.
-proc group_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          lappend pending $next
-        }
-      } else {
-        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $sinks
-}
-
 proc mean_arrival {pins} {
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -343,58 +311,529 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set target [mean_arrival $ungated]
 
-# Collect the gates on the clk tree
-set groups {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [dict exists $tree_nets [[$inst findITerm CLK] getNet]]} {
-    lappend groups [list $inst CLK [[$inst findITerm GCLK] getNet]]
+register_spread "register tree"
+
+
+# Put the clock gates back at the leaves. The registers under each net above the leaves are
+# grouped again by their gate, and each group is split at the median of its longer side into
+# leaves of at most 16 registers. An ungated leaf keeps a leaf buffer, and a gated leaf gets a
+# copy of its gate in the buffer's place, so that gated and ungated registers sit at the same
+# depth of the tree. Grouping above the leaves rather than at them keeps the copies few, because
+# the placer interleaves the registers of neighboring gates, such as the entries of a FIFO.
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc leaf_gate_cell {count} {
+  if {$count <= 4} {
+    return ICGx1_ASAP7_75t_L
+  }
+  return ICGx2_ASAP7_75t_L
+}
+
+set leaf_limit 16
+set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set parents {}
+foreach inst [leaf_drivers] {
+  dict lappend parents [[$inst findITerm A] getNet] $inst
+}
+
+set gate_copies {}
+set new_buffers 0
+set removed_buffers 0
+set leaf_count 0
+dict for {parent leaves} $parents {
+  set groups {}
+  set gated 0
+  foreach leaf $leaves {
+    foreach iterm [leaf_sinks $leaf] {
+      set register [$iterm getInst]
+      set key [expr {[dict exists $gate_of [$register getName]] ? [dict get $gate_of [$register getName]] : ""}]
+      if {$key ne ""} {
+        set gated 1
+      }
+      lassign [$register getLocation] x y
+      dict lappend groups $key [list $x $y $iterm]
+    }
+  }
+  if {!$gated} {
+    continue
+  }
+  set spare $leaves
+  dict for {key items} $groups {
+    foreach part [bisect $items $leaf_limit] {
+      set iterms [lmap item $part {lindex $item 2}]
+      if {$key eq ""} {
+        if {[llength $spare] > 0} {
+          set driver [lindex $spare 0]
+          set spare [lrange $spare 1 end]
+          set out [[$driver findITerm Y] getNet]
+        } else {
+          set name "[$parent getName]_leaf_$new_buffers"
+          regsub -all {[\\\[\]]} $name "" name
+          set driver [odb::dbInst_create $block $leaf_buffer $name]
+          set out [odb::dbNet_create $block "${name}_net"]
+          $out setSigType CLOCK
+          [$driver findITerm A] connect $parent
+          [$driver findITerm Y] connect $out
+          dict set tree_nets $out $driver
+          incr new_buffers
+        }
+      } else {
+        set master [[ord::get_db] findMaster [leaf_gate_cell [llength $iterms]]]
+        if {![dict exists $gate_copies $key]} {
+          set driver $key
+          $driver swapMaster $master
+          set out [[$driver findITerm GCLK] getNet]
+        } else {
+          set driver [odb::dbInst_create $block $master "[$key getName]_[llength [dict get $gate_copies $key]]"]
+          foreach pin {ENA SE} {
+            [$driver findITerm $pin] connect [[$key findITerm $pin] getNet]
+          }
+          set out [odb::dbNet_create $block "[$driver getName]_gclk"]
+          [$driver findITerm GCLK] connect $out
+        }
+        $out setSigType CLOCK
+        [$driver findITerm CLK] connect $parent
+        dict lappend gate_copies $key $driver
+      }
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      place_at $driver [median_point [lmap iterm $iterms {$iterm getInst}]]
+      incr leaf_count
+    }
+  }
+  foreach driver $spare {
+    set out [[$driver findITerm Y] getNet]
+    dict unset tree_nets $out
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $out
+    incr removed_buffers
   }
 }
-puts [format "Clock: %d gated branches to balance against %d ungated registers at %.1f ps" \
-  [llength $groups] [llength $ungated] $target]
-
-set balance_moves 0
-foreach round {1 2 3 4 5} {
-  set points [tap_points $tree_nets]
-  set used {}
-  set low 1e9
-  set high -1e9
-  set moved 0
-  foreach group $groups {
-    lassign $group inst pin_name output
-    set sinks [group_sinks $output]
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    set mean [mean_arrival $sinks]
-    set low [expr {min($low, $mean)}]
-    set high [expr {max($high, $mean)}]
-    set error [expr {$mean - $target}]
-    if {abs($error) < ($round <= 2 ? 8.0 : 15.0)} {
-      continue
-    }
-    set input [$inst findITerm $pin_name]
-    set root [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
-    set excluded {}
-    dict for {net count} $used {
-      if {$count >= ($round <= 2 ? 2 : 1)} {
-        dict set excluded $net 1
+# Gated registers on a net that also drives tree buffers get their gate copies beside that net's
+# driver in the same way
+set mixed {}
+dict for {name gate} $gate_of {
+  set iterm [[$block findInst $name] findITerm CLK]
+  set driver [[$iterm getNet] getFirstDriverInst]
+  if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
+    dict lappend mixed [list [$iterm getNet] $gate] [list $x $y $iterm]
+  }
+}
+dict for {key items} $mixed {
+  lassign $key net gate
+  set driver [$net getFirstDriverInst]
+  set feed [expr {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : $net}]
+  foreach part [bisect $items $leaf_limit] {
+    set iterms [lmap item $part {lindex $item 2}]
+    set master [[ord::get_db] findMaster [leaf_gate_cell [llength $iterms]]]
+    if {![dict exists $gate_copies $gate]} {
+      set copy $gate
+      $copy swapMaster $master
+      set out [[$copy findITerm GCLK] getNet]
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_[llength [dict get $gate_copies $gate]]"]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
+      set out [odb::dbNet_create $block "[$copy getName]_gclk"]
+      [$copy findITerm GCLK] connect $out
     }
-    lassign [$inst getLocation] pin_x pin_y
-    lassign [pick_point $points $excluded $pin_x $pin_y [expr {$root - $error}] $reach $per_dbu] net arrival
-    if {$net ne "" && $net ne [$input getNet] && abs($arrival - ($root - $error)) < abs($error) - 4.0} {
+    $out setSigType CLOCK
+    [$copy findITerm CLK] connect $feed
+    dict lappend gate_copies $gate $copy
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    place_at $copy [median_point [lmap iterm $iterms {$iterm getInst}]]
+  }
+}
+puts "Clock: [dict size $mixed] groups of gated registers on nets that also drive tree buffers"
+
+foreach gate $gates {
+  if {![dict exists $gate_copies $gate]} {
+    error "clock gate [$gate getName] has no registers on the tree"
+  }
+}
+
+center_leaves
+estimate_parasitics -placement
+register_spread "gates at the leaves"
+
+# Give each SRAM a clock buffer of its own beside its clock pin, fed from the tree net whose
+# arrival puts the pin ahead of the registers at FF, where the macros' 50 ps input hold is
+# checked. In release 1.0 the buffer sat at the tap and drove up to 100 um of wire into the 25 fF
+# pin, a delay that does not shrink at FF, so the planned lead was gone there. Beside the pin,
+# the buffer's input is the only load on that wire. The lead is set and measured at FF, and it
+# comes out larger at SS, where the paths into the macros can spare it.
+set taps [tree_taps $tree_nets]
+set sram_lead 40.0
+set sram_reach [expr {150.0 * [$block getDbUnitsPerMicron]}]
+set sram_buffer BUFx12_ASAP7_75t_L
+set buffer_delay 40.0
+set master [[ord::get_db] findMaster $sram_buffer]
+set fast_mean [register_mean arrival_min_rise]
+set sram_taps {}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target [expr {$fast_mean - $sram_lead - $buffer_delay}]
+  lassign [pick_tap $taps $pin_x $pin_y $target $sram_reach $per_dbu 3] net arrival distance near
+  set name "[$sram getName]_clkbuf"
+  regsub -all {[\\\[\]]} $name "" name
+  regsub -all {\.} $name "_" name
+  set feeder [odb::dbInst_create $block $master "${name}_feed"]
+  set wire [odb::dbNet_create $block "${name}_wire"]
+  $wire setSigType CLOCK
+  [$feeder findITerm A] connect $net
+  [$feeder findITerm Y] connect $wire
+  $feeder setLocation {*}$near
+  $feeder setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $wire
+  [$buffer findITerm Y] connect $out
+  $pin connect $out
+  $buffer setLocation [expr {$pin_x - [$master getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend sram_taps $sram $feeder $net $pin_x $pin_y
+}
+
+# Measure the macro arrivals at FF and move each buffer by the error, three times over
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set fast_mean [register_mean arrival_min_rise]
+  foreach {sram buffer net pin_x pin_y} $sram_taps {
+    set pin [get_pins "[$sram getName]/clk"]
+    set error [expr {[get_property $pin arrival_min_rise] - ($fast_mean - $sram_lead)}]
+    puts [format "Clock: round %d, %s %.1f ps off at FF" $round [$sram getName] $error]
+    if {abs($error) < 6.0} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set old [lsearch -inline -index 0 $taps [$input getNet]]
+    set target [expr {[lindex $old 3] - $error}]
+    lassign [pick_tap $taps $pin_x $pin_y $target $sram_reach $per_dbu 3] net arrival distance near
+    if {$net ne [$input getNet]} {
       $input disconnect
       $input connect $net
-      dict incr used $net
-      incr moved
+      $buffer setLocation {*}$near
     }
   }
-  incr balance_moves $moved
-  estimate_parasitics -placement
-  puts [format "Clock: balance round %d, gate group means %.1f to %.1f ps before it, %d gates moved, ungated mean now %.1f ps" \
-    $round $low $high $moved [mean_arrival $ungated]]
 }
+estimate_parasitics -placement
+set slow_mean [register_mean arrival_max_rise]
+set fast_mean [register_mean arrival_min_rise]
+foreach {sram buffer net pin_x pin_y} $sram_taps {
+  set pin [get_pins "[$sram getName]/clk"]
+  puts [format "Clock: %s from %s (%.1f ps at FF, buffer in %.1f out %.1f), %.1f ps ahead of the registers at SS and %.1f ps at FF" \
+    [$sram getName] [[[$buffer findITerm A] getNet] getName] \
+    [lindex [lsearch -inline -index 0 $taps [[$buffer findITerm A] getNet]] 3] \
+    [get_property [get_pins [$buffer getName]/A] arrival_min_rise] [get_property [get_pins [$buffer getName]/Y] arrival_min_rise] \
+    [expr {$slow_mean - [get_property $pin arrival_max_rise]}] [expr {$fast_mean - [get_property $pin arrival_min_rise]}]]
+}
+
+# Upsize the clock buffers and leaf gates whose sinks see more than the clock slew limit at SS,
+# one size at a time, since sign-off allows 60 ps at TT on every clock pin. The limit is taken
+# 20 ps lower on the estimated wires, because flush FIFO leaves kept under it read 85 ps at SS
+# once routed in the second full pass.
+set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+proc next_size {inst step} {
+  set master [[$inst getMaster] getName]
+  foreach sizes [list $::buffer_sizes $::gate_sizes] {
+    set index [lsearch -exact $sizes $master]
+    if {$index >= 0} {
+      set next [expr {$index + $step}]
+      if {$next < 0 || $next >= [llength $sizes]} {
+        return ""
+      }
+      return [lindex $sizes $next]
+    }
+  }
+  return ""
+}
+
+proc sink_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $slew
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc repair_clock_slew {} {
+  foreach round {1 2} {
+    set upsized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set next [next_size $inst 1]
+      set output [clock_output $inst]
+      if {$next eq "" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+        continue
+      }
+      if {[sink_slew $net] > $::clock_slew_limit - 20.0} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        incr upsized
+      }
+    }
+    estimate_parasitics -placement
+    puts "Clock: slew round $round, $upsized clock buffers and gates upsized"
+  }
+}
+repair_clock_slew
+register_spread "after the first slew repair"
+
+# Balance the leaves against the register mean at SS. A leaf more than 10 ps off moves to the
+# tree net, within 40 um of one of its loads, whose arrival there brings the leaf nearest the
+# mean. A net takes at most one moved leaf a round, since each new load delays its other loads.
+proc branch_points {tree_nets} {
+  set points {}
+  dict for {net buffer} $tree_nets {
+    if {[sink_slew $net] >= 60.0} {
+      continue
+    }
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend points [list $net {*}[[$iterm getInst] getLocation] [get_property $pin arrival_max_rise]]
+    }
+  }
+  return $points
+}
+
+proc leaf_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+set balance_band 5.0
+set move_band 8.0
+set move_reach [expr {40.0 * [$block getDbUnitsPerMicron]}]
+foreach round {1 2 3 4 5 6 7 8} {
+  set target [register_mean arrival_max_rise]
+  set points [branch_points $tree_nets]
+  set used {}
+  set moves 0
+  foreach inst [leaf_drivers] {
+    set input [leaf_input $inst]
+    if {![dict exists $tree_nets [$input getNet]]} {
+      continue
+    }
+    set pins [lmap iterm [leaf_sinks $inst] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set mean [mean_arrival $pins]
+    set error [expr {$mean - $target}]
+    if {abs($error) <= $balance_band} {
+      continue
+    }
+    if {abs($error) > $move_band} {
+      set delay [expr {$mean - [get_property [get_pins "[$inst getName]/[[$input getMTerm] getName]"] arrival_max_rise]}]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_error [expr {abs($error) - 4.0}]
+      foreach point $points {
+        lassign $point net point_x point_y arrival
+        if {$net eq [$input getNet] || [dict exists $used $net]} {
+          continue
+        }
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$distance > $move_reach} {
+          continue
+        }
+        set predicted [expr {abs($arrival + $delay + $per_dbu * $distance - $target)}]
+        if {$predicted < $best_error} {
+          set best $net
+          set best_error $predicted
+        }
+      }
+      if {$best ne ""} {
+        $input disconnect
+        $input connect $best
+        dict incr used $best
+        incr moves
+      }
+    }
+  }
+  estimate_parasitics -placement
+  register_spread [format "balance round %d, %d leaves moved" $round $moves]
+}
+
+repair_clock_slew
+register_spread "after the second slew repair"
+
+# Try one size up and one size down on every leaf still more than 5 ps off, all at once, and keep
+# each change that brought its own leaf nearer the mean. A driver's size moves its leaf either
+# way, because a larger driver has a larger intrinsic delay, so the step is measured rather than
+# assumed.
+proc leaf_errors {target} {
+  set errors {}
+  foreach inst [leaf_drivers] {
+    set pins [lmap iterm [leaf_sinks $inst] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    dict set errors $inst [expr {[mean_arrival $pins] - $target}]
+  }
+  return $errors
+}
+foreach round {1 2 3} {
+  foreach step {1 -1} {
+    set target [register_mean arrival_max_rise]
+    set before [leaf_errors $target]
+    set changes {}
+    dict for {inst error} $before {
+      if {abs($error) <= $balance_band || ![dict exists $tree_nets [[leaf_input $inst] getNet]]} {
+        continue
+      }
+      set next [next_size $inst $step]
+      if {$next ne ""} {
+        lappend changes $inst [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $next]
+      }
+    }
+    estimate_parasitics -placement
+    set after [leaf_errors $target]
+    set kept 0
+    foreach {inst old} $changes {
+      if {abs([dict get $after $inst]) >= abs([dict get $before $inst]) - 1.0
+          || [sink_slew [[clock_output $inst] getNet]] > $clock_slew_limit - 20.0} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+      } else {
+        incr kept
+      }
+    }
+    estimate_parasitics -placement
+    register_spread [format "leaf sizing round %d, %d of %d tried steps of %+d kept" $round $kept [expr {[llength $changes] / 2}] $step]
+  }
+}
+
+# Size the drivers of the nets above the leaves, measured in the same way, since a late group of
+# leaves often shares a heavily loaded net. A larger driver speeds such a net up.
+proc parent_errors {tree_nets target} {
+  set errors {}
+  foreach inst [leaf_drivers] {
+    set parent [[leaf_input $inst] getNet]
+    if {![dict exists $tree_nets $parent]} {
+      continue
+    }
+    set pins [lmap iterm [leaf_sinks $inst] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    dict lappend errors $parent [expr {[mean_arrival $pins] - $target}]
+  }
+  dict for {net values} $errors {
+    dict set errors $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $errors
+}
+foreach round {1 2} {
+  foreach step {1 -1} {
+    set target [register_mean arrival_max_rise]
+    set before [parent_errors $tree_nets $target]
+    set changes {}
+    dict for {net error} $before {
+      set driver [$net getFirstDriverInst]
+      if {$driver eq "NULL" || $error * $step <= $balance_band} {
+        continue
+      }
+      set next [next_size $driver $step]
+      if {$next ne ""} {
+        lappend changes $net $driver [[$driver getMaster] getName]
+        $driver swapMaster [[ord::get_db] findMaster $next]
+      }
+    }
+    estimate_parasitics -placement
+    set after [parent_errors $tree_nets $target]
+    set kept 0
+    foreach {net driver old} $changes {
+      if {abs([dict get $after $net]) >= abs([dict get $before $net]) - 1.0 || [sink_slew $net] > $clock_slew_limit - 20.0} {
+        $driver swapMaster [[ord::get_db] findMaster $old]
+      } else {
+        incr kept
+      }
+    }
+    estimate_parasitics -placement
+    register_spread [format "branch sizing round %d, %d of %d tried steps of %+d kept" $round $kept [expr {[llength $changes] / 3}] $step]
+  }
+}
+
+# Give each leaf still more than 12 ps early a buffer ahead of its driver, where the tree has no
+# later net nearby, and keep the buffer only where it brought the leaf nearer the mean
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set target [register_mean arrival_max_rise]
+set before [leaf_errors $target]
+set delays {}
+dict for {inst error} $before {
+  set input [leaf_input $inst]
+  if {$error >= -12.0 || ![dict exists $tree_nets [$input getNet]]} {
+    continue
+  }
+  set name "[$inst getName]_delay"
+  regsub -all {[\\\[\]]} $name "" name
+  regsub -all {\.} $name "_" name
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  set parent [$input getNet]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend delays $inst $buffer $net $parent
+}
+estimate_parasitics -placement
+set after [leaf_errors $target]
+set kept 0
+foreach {inst buffer net parent} $delays {
+  if {abs([dict get $after $inst]) >= abs([dict get $before $inst]) - 1.0} {
+    set input [leaf_input $inst]
+    $input disconnect
+    $input connect $parent
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  } else {
+    dict set tree_nets $net $buffer
+    incr kept
+  }
+}
+estimate_parasitics -placement
+register_spread [format "%d of %d early leaves delayed by a buffer" $kept [expr {[llength $delays] / 4}]]
 
 # Remove the tree buffers that the moves left without a load
 set removed 1
@@ -418,13 +857,10 @@ while {$removed > 0} {
     }
   }
 }
-puts "Clock: $balance_moves gate moves, $unloaded unloaded tree buffers removed"
+puts "Clock: $unloaded unloaded tree buffers removed"
 estimate_parasitics -placement
-set register_mean [register_mean]
+set register_mean [register_mean arrival_max_rise]
 set taps [tree_taps $tree_nets]
-
-# Measure the register mean again after the changes above
-set register_mean [register_mean]
 
 # Bring the registers on port paths within 30 ps of the register mean, since sign-off holds
 # them to 50 ps at every corner. An ungated register moves to the nearby tree net whose sinks
@@ -576,3 +1012,15 @@ foreach round {1 2 3} {
 }
 estimate_parasitics -placement
 
+register_spread "after the port registers"
+
+# Check that every gated register sits behind a copy of its own gate
+dict for {name gate} $gate_of {
+  set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstDriverInst]
+  if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]
+      || [[$driver findITerm ENA] getNet] ne [[$gate findITerm ENA] getNet]} {
+    error "register $name is not behind a copy of its clock gate [$gate getName]"
+  }
+}
+set copies [tcl::mathop::+ {*}[lmap {gate list} $gate_copies {llength $list}]]
+puts "Clock: [llength $gates] clock gates placed as $copies leaf gates, $leaf_count leaves in all, $new_buffers leaf buffers added and $removed_buffers removed"
