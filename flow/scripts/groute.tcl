@@ -33,7 +33,7 @@ report_corner_slack groute
 foreach round {1 2} {
   global_route -start_incremental
   repair_design -slew_margin 20
-  repair_timing -setup
+  repair_timing -setup -setup_margin $routed_setup_margin
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 30
   set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
