@@ -451,7 +451,8 @@ tree's structure and its targets. Release 1.1 builds it in ``flow/dlt/clock.tcl`
      - The tree builder builds one tree over all 7,815 ``clk`` registers, with every clock gate
        taken off the net first, so that there are no gate subtrees to balance against the
        ungated registers. Buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12``, and no dummy loads are
-       added, because the leaves are rebuilt afterwards.
+       added, because the leaves are rebuilt afterwards. The tree has up to seven buffer levels
+       between the root buffer and the leaf drivers, and fewer where registers are sparse.
    * - Clock gates
      - Each ``dlt_clock_gate`` instance is copied at the leaves. The registers under each net
        above the leaves are grouped by their gate and split by location into leaves of at most
@@ -462,7 +463,9 @@ tree's structure and its targets. Release 1.1 builds it in ``flow/dlt/clock.tcl`
    * - Balancing
      - A leaf more than 8 ps from the register mean at SS moves to the tree net, within 40 um,
        whose arrival brings it nearest the mean, and each leaf driver is then sized to the size
-       that brings its leaf nearest the mean, measured rather than assumed.
+       that brings its leaf nearest the mean, measured rather than assumed. A leaf still more
+       than 12 ps early, which hangs two levels higher than its neighbors, gets a ``BUFx4``
+       ahead of its driver.
    * - Macros
      - Each macro's clock pin is taken off the tree before it is built. It gets a buffer beside
        the pin, fed by a second buffer at a tree net whose arrival puts the pin 40 ps ahead of the
@@ -919,8 +922,8 @@ hint pins need only short new routes. The ECO has a separate sign-off configurat
 same limits and a table of what must stay frozen. The locked 400 and 420 ps budgets bind first,
 and a script of the project checks the 500 ps values in the ECO's constraints.
 
-The ECO needs no RTL or test change. The base's event inputs keep about 95 ps and its flush
-outputs about 195 ps at the 500 ps budgets (run eco-2), so the ECO script repairs nothing, moves
+The ECO needs no RTL or test change. The base's event inputs keep about 135 ps and its flush
+outputs about 220 ps at the 500 ps budgets (run eco-3), so the ECO script repairs nothing, moves
 only the 30 hint pins and routes their nets again. The hint pins land on M5 above their output
 flops.
 

@@ -318,3 +318,123 @@ and the largest gate groups (the read and write data registers of each bank, 380
 registers) over 30 to 68 ps each, so the 35 ps target needs a tree built for it (for instance one
 gate for each branch of the large groups, or the gated nets built with the ungated tree's
 insertion delay as their target), which was not tried.
+
+Run cts-15
+----------
+
+A trial of the tree stage on the placed block of the fourth pass, stopped after the tree: each
+large gate copied before the tree was built, into groups of at most 16 registers by location,
+and the stock tree builder left to balance the 534 copies against the 997 ungated registers.
+It built a separate tree for the copies and one for the registers, and its latency balancing
+left the registers spread over 107.2 ps at SS with a mean insertion of 450.5 ps, behind 6,077
+clock cells. Copying the gates before the tree was dropped.
+
+Run cts-16
+----------
+
+The tree stage and global routing (groute-5) with ``THREADS=8`` on the placed block of the
+fourth pass, with the scripts of commit e479da5 before the early leaves got their delay buffers.
+Several trials of the tree alone came first and decided its parts. Each figure is the register
+spread at SS on estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Register skew at SS (ps)
+     - What it showed
+   * - Register tree with every gate taken off ``clk``
+     - 59.1
+     - The tree builder's own spread. Leaf buffers drive 3 to 17 registers, and the spread
+       comes from the nets above them (7.6 ps standard deviation at the leaves' inputs).
+   * - A gate copy for every gate on every leaf
+     - 132.7
+     - 2,354 copies with 2.9 registers each, because the placer interleaves the registers
+       of neighboring gates. Grouping under the net above the leaves gives 541 to 847.
+   * - Macro buffer at its tap, then beside its pin fed by a second buffer
+     - 99.8, then 67.6
+     - A macro's 100 um wire on a tree net slowed the whole tree by 28 ps. With a buffer at
+       each end the tap net sees one pin, and the lead at FF reached 20 to 40 ps.
+   * - Leaf sizing by error sign
+     - 67.6 to 83.7
+     - A larger leaf driver is slower on these light loads (``BUFx24`` 38 ps against
+       ``BUFx8`` 35 ps), so sizing a late leaf up made it later. Sizes are now tried and kept
+       only where measured better.
+   * - Without dummy loads
+     - 58.3
+     - The tree builder had added 796 dummy loads (``BUFx4`` and ``BUFx8`` among them) on the
+       leaf nets, which hid 3,723 gated registers from the regrouping. The gate check at the
+       end of the stage stopped the trial, and the tree is now built with
+       ``-dont_use_dummy_load``.
+
+.. code-block:: text
+
+   Clock: 68 clock gates placed as 847 leaf gates, 950 leaves in all, 0 leaf buffers added and 828 removed
+   [INFO RSZ-0032] Inserted 1307 hold buffers.
+   Timing at cts, slow corner: setup WNS 8.9 ps, hold WNS 18.8 ps
+   Clock clk at slow: 7815 registers, insertion mean 358.4 ps, min 322.1, max 384.5, skew 62.4 ps
+   Clock clk at fast: 7815 registers, insertion mean 197.6 ps, min 178.4, max 220.3, skew 41.9 ps
+   Timing at groute: WNS 1.6 ps, TNS 0.0 ps, register to register 1.6 ps
+
+Global routing added 994 hold buffers, 1,847 of the 2,301 hold buffers of both stages sit on
+scan inputs, and none on macro inputs, against 3,565 of 5,714 in release 1.0. The leaf moves did
+not narrow the spread, because the tree builder's levels differ by region. Some leaves hang two
+levels higher than their neighbors (on nets at 275 ps against 335 ps), and no net within reach
+lies between.
+
+Run cts-17
+----------
+
+Commit e479da5, the tree stage and global routing (groute-6) with ``THREADS=8`` on the same
+placed block. A leaf still more than 12 ps early after the moves and sizing gets a ``BUFx4``
+ahead of its driver, kept only where it brought the leaf nearer the mean (77 of 111).
+
+.. code-block:: text
+
+   Clock: 77 of 111 early leaves delayed by a buffer, 7815 registers at SS from 341.9 to 385.2 ps (1% 344.2, 99% 380.2), mean 360.1, spread 43.3 ps
+   [INFO RSZ-0032] Inserted 1254 hold buffers.
+   Timing at cts, slow corner: setup WNS 10.4 ps, hold WNS 18.8 ps
+   Clock clk at slow: 7815 registers, insertion mean 359.4 ps, min 339.4, max 383.0, skew 43.6 ps
+   Clock clk at fast: 7815 registers, insertion mean 198.2 ps, min 185.8, max 220.9, skew 35.1 ps
+   Clock clk at slow: 12 SRAM clocks, mean 284.9 ps, 74.5 ps ahead of the registers
+   Clock clk at fast: 12 SRAM clocks, mean 164.8 ps, 33.3 ps ahead of the registers
+   Timing at groute: WNS 0.5 ps, TNS 0.0 ps, register to register 0.5 ps
+
+The late 1% of the registers (380 to 385 ps) sit under the most heavily loaded nets of the tree
+builder's upper levels. A trial that gave each leaf more than 10 ps late a buffer of its own
+beside its net's driver kept 48 of 95 and moved the late end by less than 1 ps, so it was not
+taken. The worst setup path at global routing ends on a flush FIFO entry whose leaf arrives
+early (launch 359.4 ps, capture 304.8 ps with OCV), so global routing now repairs setup with a
+15 ps margin (commit e4eb51e). Run signoff-5 carries both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (cts-14, groute-4)
+     - cts-16, groute-5
+     - cts-17, groute-6
+   * - Register skew at SS, tree stage (ps)
+     - 107.4
+     - 62.4
+     - 43.6
+   * - Insertion at SS, min / mean / max (ps)
+     - 336.6 / 390.6 / 444.0
+     - 322.1 / 358.4 / 384.5
+     - 339.4 / 359.4 / 383.0
+   * - Macro clock lead at FF (ps)
+     - about 0
+     - 32.8
+     - 33.3
+   * - Hold buffers, tree / global route
+     - 3,671 / 2,029
+     - 1,307 / 994
+     - 1,254 / 1,002
+   * - Setup WNS at SS, tree / global route (ps)
+     - 9.2 / 2.3
+     - 8.9 / 1.6
+     - 10.4 / 0.5
+   * - Clock buffers / clock gates at the tree stage
+     - 1,283 / 70 (final block)
+     - 381 / 849
+     - 458 / 849

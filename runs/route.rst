@@ -284,3 +284,72 @@ flush FIFO leaf is above 33.4 ps. Sign-off reads 53.85 ps at TT as the worst clo
    * - Logic cells, of them buffers and delay cells
      - 44,715, 10,864
      - 45,022, 11,171
+
+Fifth pass: runs synth-4 to final-5
+-----------------------------------
+
+Commit e4eb51e, ``make signoff THREADS=8`` in a fresh clone with an empty build folder, the run
+that signoff-5 judged. Synthesis, the floorplan and placement reproduced the fourth pass's
+databases, and the tree stage reproduced run cts-17 line for line (run cts-18). Global routing
+repaired setup with its new 15 ps margin (run groute-7).
+
+.. code-block:: text
+
+   Clock: 77 of 111 early leaves delayed by a buffer, 7815 registers at SS from 341.9 to 385.2 ps (1% 344.2, 99% 380.2), mean 360.1, spread 43.3 ps
+   [INFO RSZ-0032] Inserted 1254 hold buffers.
+   [INFO RSZ-0032] Inserted 881 hold buffers.
+   [INFO RSZ-0032] Inserted 138 hold buffers.
+   Timing at groute: WNS 22.4 ps, TNS 0.0 ps, register to register 22.4 ps
+   Timing at route, slow corner: setup WNS 45.1 ps, hold WNS 9.0 ps
+   Timing at route, fast corner: setup WNS 299.0 ps, hold WNS 4.3 ps
+   Fix: 10 cells added, 0 resized, 20 nets to route again
+   Fix: 0 violations left by the detailed router, listed in build/dlt/reports/fix_drc.rpt
+   Timing at fix, slow corner: setup WNS 47.2 ps, hold WNS 12.2 ps
+   Timing at fix, fast corner: setup WNS 303.9 ps, hold WNS 7.9 ps
+   Clock clk at slow: 7815 registers, insertion mean 364.2 ps, min 335.1, max 397.7, skew 62.7 ps
+   Clock clk at fast: 7815 registers, insertion mean 203.2 ps, min 185.1, max 229.6, skew 44.5 ps
+   Clock clk at slow: 12 SRAM clocks, mean 288.6 ps, 75.6 ps ahead of the registers
+   Clock clk at fast: 12 SRAM clocks, mean 168.6 ps, 34.5 ps ahead of the registers
+
+Detailed routing (run route-6) ended with 0 violations, and the routed repair (run fix-7) added
+8 hold buffers and 2 slew buffers. The final block (run final-5) holds 47,246 instances without
+fill: 40,124 logic cells, 5,917 of them buffers and delay cells, 7,110 taps and 12 macros.
+
+Register skew rose from 43.6 ps on the tree stage's estimated wires to 62.7 ps on the routed
+block. The tree stage balances on wires estimated on M5, and the routed clock wires differ from
+that estimate, but which leaves moved and why was not analyzed in this run. The spread is well
+under release 1.0's 101.2 ps and still over the 35 ps target, and it stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-4 (signoff-4)
+     - final-5 (signoff-5)
+   * - Register skew at SS (clock report)
+     - 101.2 ps
+     - 62.7 ps
+   * - Insertion at SS, min / mean / max
+     - 334.6 / 388.6 / 435.8 ps
+     - 335.1 / 364.2 / 397.7 ps
+   * - Macro clock lead at FF
+     - about 0 ps
+     - 34.5 ps
+   * - Hold buffers at the tree, global routing, routed repair
+     - 3,671, 2,029, 14
+     - 1,254, 1,019, 8
+   * - Setup WNS at SS, flow's extraction
+     - +3.5 ps
+     - +47.2 ps
+   * - Hold WNS at FF, flow's extraction
+     - +9.2 ps
+     - +7.9 ps
+   * - Logic cells, of them buffers and delay cells
+     - 45,022, 11,171
+     - 40,124, 5,917
+   * - Standard-cell area
+     - 6,817.0 um2
+     - 6,509.4 um2
+   * - Clock buffers and clock gates
+     - 1,283 and 70
+     - 458 and 849

@@ -435,6 +435,66 @@ gives, and the buffers and delay cells are counted in the final netlist.
      - 101.2
      - 11,171
      - runs/route.rst
+   * - cts-15
+     - e479da5 (trial)
+     - Clock tree trial with the gates copied before the tree, stopped after the tree
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - 107.2 (estimated)
+     - not counted
+     - runs/cts.rst
+   * - cts-16
+     - e479da5 (before the early-leaf delays)
+     - Clock tree with the gates at its leaves, and repair
+     - +8.9
+     - 0
+     - +7.5 (FF)
+     - not run
+     - not run
+     - 6,395
+     - 62.4
+     - 4,686
+     - runs/cts.rst
+   * - groute-5
+     - e479da5 (before the early-leaf delays)
+     - Global route and repair in two rounds, no overflow
+     - +1.6
+     - 0
+     - +15.0 (FF)
+     - 0
+     - n/a
+     - 6,502
+     - not measured
+     - 5,856
+     - runs/cts.rst
+   * - cts-17
+     - e479da5
+     - Clock tree with the gates at its leaves and the early leaves delayed, and repair
+     - +10.4
+     - 0
+     - +8.0 (FF)
+     - not run
+     - not run
+     - 6,399
+     - 43.6
+     - 4,710
+     - runs/cts.rst
+   * - groute-6
+     - e479da5
+     - Global route and repair in two rounds, no overflow
+     - +0.5
+     - 0
+     - +15.0 (FF)
+     - 0
+     - n/a
+     - 6,506
+     - not measured
+     - 5,884
+     - runs/cts.rst
 
 Sign-off runs on the sources and the placed database:
 

@@ -12,8 +12,9 @@ makes three changes, which *Deneb-DLT specification*, section ECO revision, desc
 
 The clock tree is frozen, and the macros, the keep-out and every other pin stay where they are.
 At most 3% of the base's instances without fill may be added or moved. signoff/dlt_eco.toml
-bounds the sum at 1,555 (3% of the 51,837 of run final-3, 2.98% of the 52,144 of run final-4),
-and the own cell budget check takes 3% of the base block it reads (1,564 for final-4).
+bounds the sum at 3% of the placed standard cells of the revision it judges, which is tighter,
+because taps and macros are left out (1,203 of the 40,124 placed cells of run final-5). The own
+cell budget check takes 3% of all instances of the base block it reads (1,417 for final-5).
 
 ## Running the ECO
 
