@@ -237,7 +237,8 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
        leaf or the net above it. The hold buffer count is the measure of what is left.
      - Runs cts-17 and groute-6 (hold buffers by endpoint pin), and sign-off's hold at SS and
        FF in run signoff-5.
-     - STATUS_C1
+     - 1,849 of the 2,281 hold buffers of the final block sit on scan inputs (run final-5), and
+       sign-off's hold passes at SS (+15.7 ps) and FF (+7.9 ps) in run signoff-5.
    * - C2
      - With the 40 ps macro lead at FF, a macro data input fed straight from a register 9 ps
        early, with OCV on both clock paths, would miss hold by up to 15 ps, and most of the
@@ -246,7 +247,9 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
      - None to the lead. Every macro input is fed through the write data and address logic,
        which adds more than the shortfall.
      - Run groute-5 (hold buffers by endpoint pin) and sign-off's hold at FF in run signoff-5.
-     - STATUS_C2
+     - No hold buffer stands on a macro input in the final block (run final-5), against 3,565 in
+       release 1.0. The macro clocks lead by 34.5 ps at FF and 75.6 ps at SS, and sign-off's
+       hold passes at FF (+7.9 ps) in run signoff-5.
    * - C3
      - The lead also brings the macro outputs earlier, and the plan gave no clock-to-output for
        the macro, so hold at the registers that capture ``rd_out`` was not shown.
@@ -255,7 +258,8 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
        the 10% hold derate), more than the 153 ps that the worst case needs at SS with an
        80 ps lead. Figures on the typical view are estimates.
      - Sign-off's hold at SS and FF in run signoff-5.
-     - STATUS_C3
+     - Sign-off's hold passes at SS and FF in run signoff-5 (estimates, since they rest on the
+       macro's typical view).
    * - C4
      - Moving a port register to another tree net, or giving it a buffer of its own, would
        drop its clock gate if the register is gated.
@@ -265,7 +269,8 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
        own gate, and stops otherwise.
      - The check in ``flow/dlt/clock.tcl`` (it stopped the first trial with dummy loads, run
        cts-16) and sign-off's equivalence in run signoff-5.
-     - STATUS_C4
+     - The check passed in the tree stage of run signoff-5, and sign-off's equivalence proves all
+       8,204 registers' next states and clocks (6 of 6 items).
    * - C5
      - Balancing at SS alone can leave leaves apart at FF, because wire delay does not scale
        with the corner while cell delay does.
@@ -273,7 +278,8 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
      - The skew target is set and checked at SS, where the specification derives it. The flow's
        clock report gives the FF spread of each run beside it.
      - ``flow/scripts/clock_report.tcl`` in every tree and final stage.
-     - STATUS_C5
+     - Run final-5 spreads over 62.7 ps at SS and 44.5 ps at FF, both over target, and the SS
+       miss stands in signoff/pending.
    * - C6
      - A scan hop from a ``ring_clk`` flop to a ``clk`` flop would see the whole difference of
        the two trees' insertion.
@@ -281,13 +287,15 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
      - None needed. Each chain shifts flops of one clock only, and the floorplan check holds
        the chains to that.
      - Floorplan check rule ``chains`` and the shift timing check.
-     - STATUS_C6
+     - The ``chains`` rule passes on the final block and the shift timing check passes at SS
+       and FF in run signoff-5.
    * - C7
      - That the flush outputs meet the ECO's 500 ps budget in the base is stated, not derived.
      - Medium
      - The ECO budget check times the base's event inputs and flush outputs at 500 ps.
      - ``make eco-budget`` in run signoff-5.
-     - STATUS_C7
+     - Passes in run signoff-5, with 135.0 ps to spare on the event inputs and 223.9 ps on the
+       flush outputs at 500 ps.
    * - C8
      - The leaf gates and buffers sit among the logic, so an ECO that adds or legalizes cells
        could move or resize one and break the freeze.
@@ -295,7 +303,8 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
      - The ECO locks every unchanged cell around legalization, and sign-off's ``[frozen]``
        check compares the clock tree with the base.
      - Run eco-3 and the ``frozen`` check of ``dlt_eco`` in run signoff-5.
-     - STATUS_C8
+     - Run eco-3 changed no cell, the ``frozen`` check passes (5 of 5) and the own clock tree
+       check finds 0 differences in 1,307 clock cells (run signoff-5).
    * - C9
      - The OCV loss of a pair that parts at the root was given for registers at the mean only,
        and assumed common path pessimism removal.

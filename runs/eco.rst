@@ -120,3 +120,61 @@ signoff/dlt_eco.toml allows (3% of final-3's 51,837; the own cell budget check a
 3% of final-4's 52,144). Run signoff-4 judged the revision: ``SIGNOFF PASS dlt_eco``, 29 checks
 passed, the frozen check among them, and the ECO's own checks passed and failed on their broken
 inputs (runs/signoff.rst).
+
+Run eco-3
+---------
+
+``make eco THREADS=8`` at commit e4eb51e, as part of run signoff-5 in a fresh clone, on the base's
+final block of run final-5, whose clock tree has its gates at the leaves. The script is the same
+as in eco-2.
+
+.. code-block:: text
+
+   Timing at base, slow corner: setup WNS 47.2 ps, hold WNS 12.2 ps
+   Timing at base, fast corner: setup WNS 301.0 ps, hold WNS 7.9 ps
+   Ports at base, event inputs: setup 138.5, hold 57.0, setup 301.0, hold 15.3 ps (slow setup and hold, fast setup and hold)
+   Ports at base, flush outputs: setup 220.3, hold 105.9, setup 343.0, hold 50.5 ps (slow setup and hold, fast setup and hold)
+   Ports at base, hint outputs: setup 248.6, hold 126.7, setup 393.8, hold 66.7 ps (slow setup and hold, fast setup and hold)
+   ECO: 0 event input and 0 flush output endpoints under 10 ps of slack
+   ECO: 0 new or resized cells legalized
+   ECO: 30 nets to route again
+   ECO: 0 violations left by the detailed router, log build/dlt_eco/logs/6_eco_droute.log
+   Timing at eco, slow corner: setup WNS 47.2 ps, hold WNS 12.2 ps
+   Timing at eco, fast corner: setup WNS 301.0 ps, hold WNS 7.9 ps
+   Ports at eco, event inputs: setup 138.5, hold 57.0, setup 301.0, hold 15.3 ps (slow setup and hold, fast setup and hold)
+   Ports at eco, flush outputs: setup 220.3, hold 105.9, setup 343.0, hold 50.5 ps (slow setup and hold, fast setup and hold)
+   Ports at eco, hint outputs: setup 234.6, hold 133.7, setup 386.1, hold 70.9 ps (slow setup and hold, fast setup and hold)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-2 (base final-4)
+     - eco-3 (base final-5)
+   * - Setup WNS at SS after the ECO
+     - +3.5 ps
+     - +47.2 ps
+   * - Hold WNS at SS and FF after the ECO
+     - +14.1 ps and +9.2 ps
+     - +12.2 ps and +7.9 ps
+   * - Event inputs at 500 ps, setup at SS
+     - +97.7 ps
+     - +138.5 ps
+   * - Flush outputs at 500 ps, setup at SS
+     - +196.5 ps
+     - +220.3 ps
+   * - Hint outputs at 400 ps, setup at SS (north edge)
+     - +262.9 ps
+     - +234.6 ps
+   * - Cells added, moved, resized
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Nets rerouted
+     - 30
+     - 30
+
+The ECO again repaired nothing and changed no cell. signoff/dlt_eco.toml now bounds the changes
+at 3% of the placed cells of the revision (0% of 40,124), and the own cell budget check at 3% of
+the base's 47,246 instances (0 of 1,417). Run signoff-5 judged the revision: ``SIGNOFF PASS
+dlt_eco``, 29 checks passed, the frozen check among them with the tree of 1,307 clock cells
+unchanged, and the ECO's own checks passed and failed on their broken inputs (runs/signoff.rst).

@@ -1,8 +1,8 @@
-Worst paths of run signoff-4
+Worst paths of run signoff-5
 ============================
 
 Excerpts from the sign-off tool's path reports of the base revision in the ``func`` mode (run
-signoff-4, commit d51f3b7, block of run final-4). Times are in ns. The full reports are
+signoff-5, commit e4eb51e, block of run final-5). Times are in ns. The full reports are
 build/signoff/dlt/timing/MODE/CORNER/setup.rpt and hold.rpt after ``make signoff``. Each
 excerpt is the path of least slack among those of its report, copied unchanged.
 
@@ -11,9 +11,9 @@ Worst setup path at SS
 
 .. code-block:: text
 
-   Startpoint: g_bank[0].u_bank.u_flush_fifo.occupied[0]$_SDFF_PN0_
+   Startpoint: g_bank[0].u_bank.rd_q_hit[3]$_DFF_P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: g_bank[2].u_bank.u_flush_fifo.g_entry[0].data[87]$_DFFE_PP_
+   Endpoint: g_bank[0].u_bank.u_flush_fifo.g_entry[2].data[48]$_DFFE_PP_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: max
@@ -22,61 +22,53 @@ Worst setup path at SS
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    4.5372    0.0279    0.0112    0.0112 ^ clk (in)
-        2   22.3549    0.0170    0.0200    0.0312 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        1    6.2525    0.0162    0.0332    0.0644 ^ delaybuf_35_clk/Y (BUFx12_ASAP7_75t_L)
-        1    7.3711    0.0176    0.0331    0.0974 ^ delaybuf_36_clk/Y (BUFx12_ASAP7_75t_L)
-        1    8.5489    0.0193    0.0334    0.1308 ^ delaybuf_37_clk/Y (BUFx12_ASAP7_75t_L)
-        1    1.3313    0.0109    0.0325    0.1633 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
-        2   12.3972    0.0236    0.0282    0.1915 ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2   10.4927    0.0223    0.0407    0.2322 ^ clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        3   10.8366    0.0224    0.0360    0.2682 ^ clkbuf_2_3_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2   10.6898    0.0222    0.0391    0.3073 ^ clkbuf_3_7_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        8   41.6108    0.0312    0.0374    0.3447 ^ clkbuf_4_14__f_clk_regs/Y (BUFx24_ASAP7_75t_L)
-        4    6.0377    0.0191    0.0501    0.3948 ^ clkbuf_leaf_64_clk_regs/Y (BUFx8_ASAP7_75t_L)
-                       0.0191    0.0004    0.3952 ^ g_bank[0].u_bank.u_flush_fifo.occupied[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
-        2    1.2744    0.0298    0.0637    0.4589 v g_bank[0].u_bank.u_flush_fifo.occupied[0]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
-        2   27.0005    0.0931    0.0457    0.5046 v place11938/Y (BUFx3_ASAP7_75t_L)
-        4    4.2325    0.0831    0.0851    0.5897 ^ _54636_/Y (OAI22x1_ASAP7_75t_L)
-        3    2.1165    0.0460    0.0352    0.6249 v _54845_/Y (OAI21x1_ASAP7_75t_R)
-        1    1.4225    0.0182    0.0357    0.6606 v _54846_/Y (AND5x1_ASAP7_75t_SL)
-        4   28.5111    0.0452    0.0263    0.6869 v place10896/Y (BUFx6f_ASAP7_75t_L)
-        1    0.4489    0.0248    0.1214    0.8083 v _41073_/Y (OA211x2_ASAP7_75t_SL)
-        2    1.0708    0.0193    0.0410    0.8493 v _41074_/Y (OA211x2_ASAP7_75t_SL)
-        2    1.3690    0.0201    0.0383    0.8876 v _41163_/Y (OA211x2_ASAP7_75t_SL)
-        2    2.5228    0.0277    0.0394    0.9270 v _41164_/Y (AO32x1_ASAP7_75t_SL)
-        2    1.3235    0.0484    0.0179    0.9450 ^ _41192_/Y (NAND2x1_ASAP7_75t_SL)
-        2    7.8786    0.0473    0.0369    0.9819 ^ _46859_/Y (AND2x2_ASAP7_75t_SL)
-        3   10.1738    0.0834    0.0397    1.0216 v _46860_/Y (NAND2x1_ASAP7_75t_SL)
-       18   15.2520    0.0556    0.0663    1.0879 v place10187/Y (BUFx3_ASAP7_75t_L)
-       45   32.1719    0.0600    0.0543    1.1422 v place10186/Y (BUFx6f_ASAP7_75t_L)
-        1    6.8029    0.0442    0.1143    1.2565 v _46892_/Y (OA211x2_ASAP7_75t_SL)
-        1    0.6156    0.0500    0.0200    1.2765 ^ _46893_/Y (AOI21x1_ASAP7_75t_SL)
-                       0.0500    0.0000    1.2766 ^ g_bank[2].u_bank.u_flush_fifo.g_entry[0].data[87]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
-                                           1.2766   data arrival time
+        1    2.5896    0.0198    0.0059    0.0059 ^ clk (in)
+        1   19.8450    0.0141    0.0285    0.0344 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   16.8921    0.0319    0.0787    0.1131 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        6   19.7890    0.0335    0.0487    0.1618 ^ clkbuf_1_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3    6.7841    0.0178    0.0494    0.2112 ^ clkbuf_2_3_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   11.7942    0.0228    0.0323    0.2435 ^ clkbuf_3_6_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   14.5617    0.0260    0.0423    0.2859 ^ clkbuf_5_27_0_clk/Y (BUFx12_ASAP7_75t_L)
+        5   20.0260    0.0201    0.0356    0.3215 ^ clkbuf_7_111__f_clk/Y (BUFx24_ASAP7_75t_L)
+        8    5.6791    0.0289    0.0497    0.3712 ^ g_bank[0].u_bank.u_rd_gate.u_icg_44/GCLK (ICGx3_ASAP7_75t_L)
+                       0.0289    0.0002    0.3713 ^ g_bank[0].u_bank.rd_q_hit[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        5   17.5989    0.2257    0.1551    0.5264 ^ g_bank[0].u_bank.rd_q_hit[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        3    1.6560    0.0623    0.0218    0.5482 v _38463_/Y (NAND2x1_ASAP7_75t_SL)
+        8   12.0386    0.1099    0.0906    0.6388 v _38473_/Y (OR5x1_ASAP7_75t_SL)
+        8    8.5847    0.1137    0.0860    0.7248 ^ _38486_/Y (NAND2x1_ASAP7_75t_SL)
+        1    1.0010    0.0411    0.0411    0.7659 v _38556_/Y (OAI22x1_ASAP7_75t_R)
+        4    3.6412    0.0709    0.0378    0.8037 ^ _38557_/Y (AOI211x1_ASAP7_75t_SL)
+        1    1.0980    0.0263    0.0540    0.8577 ^ _38582_/Y (AND3x1_ASAP7_75t_R)
+        1    0.7564    0.0193    0.0166    0.8743 v _38584_/Y (OAI21x1_ASAP7_75t_R)
+        2    1.7711    0.0274    0.0411    0.9154 v _38587_/Y (AO221x1_ASAP7_75t_L)
+       45   42.3603    0.0920    0.0525    0.9679 v place10411/Y (BUFx5_ASAP7_75t_L)
+       38   37.1562    0.0853    0.1086    1.0765 v place10410/Y (BUFx5_ASAP7_75t_L)
+        1    1.2746    0.0273    0.1281    1.2046 v _48123_/Y (OA211x2_ASAP7_75t_SL)
+        1    0.7774    0.0503    0.0150    1.2196 ^ _48124_/Y (AOI21x1_ASAP7_75t_SL)
+                       0.0503    0.0001    1.2197 ^ g_bank[0].u_bank.u_flush_fifo.g_entry[2].data[48]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                           1.2197   data arrival time
 
                                  1.0000    1.0000   clock clk (rise edge)
                                  0.0000    1.0000   clock source latency
-        1    4.0404    0.0258    0.0090    1.0090 ^ clk (in)
-        2   21.7698    0.0170    0.0176    1.0267 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        2   17.8610    0.0327    0.0732    1.0999 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
-        5   28.8701    0.0334    0.0366    1.1364 ^ clkbuf_1_1_0_clk/Y (BUFx16f_ASAP7_75t_L)
-        2   12.5578    0.0297    0.0409    1.1774 ^ clkbuf_leaf_14_clk/Y (BUFx8_ASAP7_75t_L)
-        3   14.9821    0.0262    0.0346    1.2120 ^ delaybuf_3_clk/Y (BUFx12_ASAP7_75t_L)
-        1    0.9923    0.0199    0.0291    1.2411 ^ g_bank[2].u_bank.u_flush_fifo.g_entry[0].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
-        2   15.7642    0.0268    0.0306    1.2717 ^ clkbuf_0_g_bank[2].u_bank.u_flush_fifo.g_entry[0].gclk/Y (BUFx12_ASAP7_75t_L)
-        4   12.5836    0.0230    0.0359    1.3076 ^ clkbuf_1_0_0_g_bank[2].u_bank.u_flush_fifo.g_entry[0].gclk/Y (BUFx12_ASAP7_75t_L)
-       10    8.9460    0.0189    0.0293    1.3369 ^ clkbuf_3_1__f_g_bank[2].u_bank.u_flush_fifo.g_entry[0].gclk/Y (BUFx12_ASAP7_75t_L)
-                       0.0189    0.0004    1.3373 ^ g_bank[2].u_bank.u_flush_fifo.g_entry[0].data[87]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-                                -0.0300    1.3073   clock uncertainty
-                                 0.0045    1.3118   clock reconvergence pessimism
-                                -0.0318    1.2801   library setup time
-                                           1.2801   data required time
+        1    2.0217    0.0178    0.0042    1.0042 ^ clk (in)
+        1   19.5525    0.0141    0.0252    1.0294 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   16.3071    0.0310    0.0703    1.0997 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3   10.3868    0.0222    0.0363    1.1360 ^ clkbuf_1_0_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   14.6954    0.0264    0.0324    1.1684 ^ clkbuf_2_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   10.5408    0.0219    0.0386    1.2070 ^ clkbuf_3_3_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   13.3504    0.0246    0.0360    1.2431 ^ clkbuf_5_15_0_clk/Y (BUFx12_ASAP7_75t_L)
+        9   23.9202    0.0246    0.0355    1.2786 ^ clkbuf_7_63__f_clk/Y (BUFx24_ASAP7_75t_L)
+        8    5.2126    0.0356    0.0321    1.3107 ^ g_bank[0].u_bank.u_flush_fifo.g_entry[2].u_gate.u_icg_14/GCLK (ICGx2_ASAP7_75t_L)
+                       0.0356    0.0002    1.3109 ^ g_bank[0].u_bank.u_flush_fifo.g_entry[2].data[48]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0300    1.2809   clock uncertainty
+                                 0.0134    1.2943   clock reconvergence pessimism
+                                -0.0275    1.2668   library setup time
+                                           1.2668   data required time
    -------------------------------------------------------------------------------------
-                                           1.2801   data required time
-                                          -1.2766   data arrival time
+                                           1.2668   data required time
+                                          -1.2197   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0035   slack (MET)
+                                           0.0472   slack (MET)
 
 Worst hold path at SS
 ---------------------
@@ -93,49 +85,43 @@ Worst hold path at SS
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    4.0404    0.0258    0.0090    0.0090 ^ clk (in)
-        2   21.7698    0.0170    0.0176    0.0267 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        1    5.9599    0.0158    0.0297    0.0564 ^ delaybuf_35_clk/Y (BUFx12_ASAP7_75t_L)
-        1    7.0786    0.0172    0.0293    0.0858 ^ delaybuf_36_clk/Y (BUFx12_ASAP7_75t_L)
-        1    8.2563    0.0189    0.0298    0.1155 ^ delaybuf_37_clk/Y (BUFx12_ASAP7_75t_L)
-        1    1.0388    0.0106    0.0288    0.1443 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
-        2   11.8121    0.0228    0.0252    0.1695 ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2    9.9076    0.0215    0.0360    0.2055 ^ clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2    8.4176    0.0194    0.0339    0.2394 ^ clkbuf_2_2_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        4   11.0326    0.0212    0.0325    0.2719 ^ clkbuf_3_5_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-       13   16.9812    0.0292    0.0318    0.3037 ^ clkbuf_4_11__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        9    4.5566    0.0161    0.0349    0.3386 ^ clkbuf_leaf_47_clk_regs/Y (BUFx8_ASAP7_75t_L)
-                       0.0161    0.0002    0.3388 ^ g_bank[2].u_bank.slot_addr[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0000    0.3388 v input external delay
-        1    0.8459    0.0155    0.0016    0.3405 v scan_in[10] (in)
-        1   16.8308    0.0867    0.0359    0.3763 v input12119/Y (BUFx2_ASAP7_75t_L)
-                       0.1465    0.0391    0.4154 v g_bank[1].u_bank.issue_tag[15]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
-                                           0.4154   data arrival time
+        1    2.0217    0.0178    0.0042    0.0042 ^ clk (in)
+        1   19.5525    0.0141    0.0252    0.0294 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   16.3071    0.0310    0.0703    0.0997 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3   10.3868    0.0222    0.0363    0.1360 ^ clkbuf_1_0_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   14.6954    0.0264    0.0324    0.1684 ^ clkbuf_2_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   10.5408    0.0219    0.0386    0.2070 ^ clkbuf_3_3_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   11.2043    0.0214    0.0357    0.2427 ^ clkbuf_5_14_0_clk/Y (BUFx12_ASAP7_75t_L)
+        8   24.1008    0.0353    0.0362    0.2789 ^ clkbuf_7_56__f_clk/Y (BUFx12_ASAP7_75t_L)
+       12    7.3604    0.0289    0.0340    0.3128 ^ g_bank[0].u_bank.u_wd_gate.u_icg_4/GCLK (ICGx4_ASAP7_75t_L)
+                       0.0291    0.0011    0.3140 ^ g_bank[0].u_bank.wd_q_mask[91]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0000    0.3140 v input external delay
+        1    0.8056    0.0154    0.0015    0.3155 v scan_in[10] (in)
+        1   16.4755    0.0852    0.0350    0.3505 v input12119/Y (BUFx2_ASAP7_75t_L)
+                       0.1441    0.0384    0.3889 v g_bank[1].u_bank.issue_tag[15]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                                           0.3889   data arrival time
 
                                  0.0000    0.0000   clock clk (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    4.5372    0.0279    0.0112    0.0112 ^ clk (in)
-        2   22.3549    0.0170    0.0200    0.0312 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        1    6.2525    0.0162    0.0332    0.0644 ^ delaybuf_35_clk/Y (BUFx12_ASAP7_75t_L)
-        1    7.3711    0.0176    0.0331    0.0974 ^ delaybuf_36_clk/Y (BUFx12_ASAP7_75t_L)
-        1    8.5489    0.0193    0.0334    0.1308 ^ delaybuf_37_clk/Y (BUFx12_ASAP7_75t_L)
-        1    1.3313    0.0109    0.0325    0.1633 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
-        2   12.3972    0.0236    0.0282    0.1915 ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2   10.4927    0.0223    0.0407    0.2322 ^ clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        3   10.8366    0.0224    0.0360    0.2682 ^ clkbuf_2_3_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2   11.1091    0.0218    0.0379    0.3061 ^ clkbuf_3_6_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-       12   18.2831    0.0304    0.0405    0.3466 ^ clkbuf_4_12__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        9    5.4186    0.0173    0.0389    0.3855 ^ clkbuf_leaf_74_clk_regs/Y (BUFx8_ASAP7_75t_L)
-                       0.0174    0.0005    0.3860 ^ g_bank[1].u_bank.issue_tag[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0080    0.3940   clock uncertainty
-                                 0.0000    0.3940   clock reconvergence pessimism
-                                 0.0028    0.3968   library hold time
-                                           0.3968   data required time
+        1    2.5896    0.0198    0.0059    0.0059 ^ clk (in)
+        1   19.8450    0.0141    0.0285    0.0344 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   16.8921    0.0319    0.0787    0.1131 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3   11.5397    0.0227    0.0413    0.1544 ^ clkbuf_1_0_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   16.1408    0.0283    0.0368    0.1912 ^ clkbuf_2_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   13.8639    0.0252    0.0494    0.2406 ^ clkbuf_3_2_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   10.2650    0.0206    0.0399    0.2805 ^ clkbuf_5_9_0_clk/Y (BUFx12_ASAP7_75t_L)
+       12   25.1314    0.0380    0.0376    0.3181 ^ clkbuf_7_39__f_clk/Y (BUFx12_ASAP7_75t_L)
+        9    5.5707    0.0180    0.0437    0.3618 ^ clkbuf_leaf_191_clk/Y (BUFx8_ASAP7_75t_L)
+                       0.0180    0.0004    0.3622 ^ g_bank[1].u_bank.issue_tag[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.3702   clock uncertainty
+                                 0.0000    0.3702   clock reconvergence pessimism
+                                 0.0031    0.3732   library hold time
+                                           0.3732   data required time
    -------------------------------------------------------------------------------------
-                                           0.3968   data required time
-                                          -0.4154   data arrival time
+                                           0.3732   data required time
+                                          -0.3889   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0186   slack (MET)
+                                           0.0157   slack (MET)
 
 Worst setup path at FF
 ----------------------
@@ -143,7 +129,7 @@ Worst setup path at FF
 .. code-block:: text
 
    Startpoint: flush_ready (input port clocked by clk)
-   Endpoint: u_east.u_flush.g_entry[0].u_gate.u_icg
+   Endpoint: u_east.u_flush.g_entry[1].u_gate.u_icg_3
              (rising clock gating-check end-point clocked by clk)
    Path Group: clk
    Path Type: max
@@ -152,57 +138,54 @@ Worst setup path at FF
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    5.0334    0.0142    0.0063    0.0063 ^ clk (in)
-        2   22.8149    0.0075    0.0114    0.0177 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        2   19.9510    0.0197    0.0594    0.0771 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
-        4   30.5565    0.0149    0.0275    0.1046 ^ clkbuf_1_0_0_clk/Y (BUFx24_ASAP7_75t_L)
-        2   15.6099    0.0168    0.0253    0.1299 ^ clkbuf_leaf_7_clk/Y (BUFx8_ASAP7_75t_L)
-        1    1.5600    0.0124    0.0275    0.1574 ^ g_bank[0].u_bank.u_rd_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
-        4   13.1062    0.0131    0.0177    0.1751 ^ clkbuf_0_g_bank[0].u_bank.rd_gclk/Y (BUFx12_ASAP7_75t_L)
-        2    8.6035    0.0105    0.0224    0.1975 ^ clkbuf_2_1_0_g_bank[0].u_bank.rd_gclk/Y (BUFx12_ASAP7_75t_L)
-       12   17.1444    0.0155    0.0226    0.2200 ^ clkbuf_3_2__f_g_bank[0].u_bank.rd_gclk/Y (BUFx12_ASAP7_75t_L)
-        9    7.0924    0.0104    0.0213    0.2414 ^ clkbuf_leaf_29_g_bank[0].u_bank.rd_gclk/Y (BUFx8_ASAP7_75t_L)
-                       0.0105    0.0004    0.2418 ^ g_bank[0].u_bank.rd_q_mask[56]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.4200    0.6618 v input external delay
-        1    1.3887    0.0074    0.0015    0.6633 v flush_ready (in)
-        1    0.6434    0.0050    0.0136    0.6769 v hold16932/Y (BUFx2_ASAP7_75t_R)
-        3   25.0001    0.0671    0.0181    0.6950 v input12065/Y (BUFx2_ASAP7_75t_L)
-        1    2.9131    0.0134    0.0492    0.7442 v hold16933/Y (BUFx2_ASAP7_75t_R)
-       11    9.5480    0.0269    0.0236    0.7678 v _39350_/Y (OR2x2_ASAP7_75t_SL)
-        4    4.7744    0.0286    0.0317    0.7996 v _39361_/Y (AO21x1_ASAP7_75t_R)
-        2    2.8763    0.0248    0.0193    0.8189 ^ _39362_/Y (NOR2x1_ASAP7_75t_R)
-                       0.0249    0.0007    0.8196 ^ u_east.u_flush.g_entry[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
-                                           0.8196   data arrival time
+        1    3.0446    0.0102    0.0032    0.0032 ^ clk (in)
+        1   20.0750    0.0078    0.0162    0.0194 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   17.3521    0.0176    0.0576    0.0770 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        6   22.0690    0.0181    0.0305    0.1076 ^ clkbuf_1_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3   10.6770    0.0117    0.0265    0.1340 ^ clkbuf_2_2_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   12.4886    0.0123    0.0261    0.1601 ^ clkbuf_3_4_0_clk/Y (BUFx12_ASAP7_75t_L)
+        5   18.4663    0.0166    0.0238    0.1840 ^ clkbuf_5_16_0_clk/Y (BUFx12_ASAP7_75t_L)
+        1    2.4976    0.0089    0.0287    0.2126 ^ g_bank2_u_bank_u_wd_gate_u_icg_7_delay/Y (BUFx4_ASAP7_75t_L)
+       15   11.3044    0.0246    0.0193    0.2319 ^ g_bank[2].u_bank.u_wd_gate.u_icg_7/GCLK (ICGx3_ASAP7_75t_L)
+                       0.0253    0.0023    0.2343 ^ g_bank[2].u_bank.wd_q_tag[39]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.4200    0.6543 v input external delay
+        1    1.2829    0.0073    0.0013    0.6556 v flush_ready (in)
+        3   29.1965    0.0782    0.0199    0.6755 v input12065/Y (BUFx2_ASAP7_75t_L)
+       11    9.3928    0.0272    0.0631    0.7386 v _39350_/Y (OR2x2_ASAP7_75t_SL)
+        4    4.7573    0.0286    0.0310    0.7696 v _39361_/Y (AO21x1_ASAP7_75t_R)
+       10   13.4934    0.0889    0.0457    0.8152 ^ _51146_/Y (NOR2x1_ASAP7_75t_R)
+                       0.0898    0.0052    0.8205 ^ u_east.u_flush.g_entry[1].u_gate.u_icg_3/ENA (ICGx3_ASAP7_75t_L)
+                                           0.8205   data arrival time
 
                                  1.0000    1.0000   clock clk (rise edge)
                                  0.0000    1.0000   clock source latency
-        1    4.5893    0.0134    0.0052    1.0052 ^ clk (in)
-        2   22.2446    0.0073    0.0102    1.0154 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        2   18.7684    0.0189    0.0530    1.0684 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
-        5   29.9388    0.0187    0.0220    1.0904 ^ clkbuf_1_1_0_clk/Y (BUFx16f_ASAP7_75t_L)
-        1    2.3332    0.0069    0.0191    1.1096 ^ delaybuf_14_clk/Y (BUFx12_ASAP7_75t_L)
-        2    5.5039    0.0081    0.0141    1.1237 ^ delaybuf_15_clk/Y (BUFx12_ASAP7_75t_L)
-        4   16.7961    0.0149    0.0173    1.1410 ^ delaybuf_13_clk/Y (BUFx12_ASAP7_75t_L)
-        4   13.7002    0.0128    0.0199    1.1610 ^ delaybuf_12_clk/Y (BUFx12_ASAP7_75t_L)
-                       0.0255    0.0066    1.1676 ^ u_east.u_flush.g_entry[0].u_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
-                                -0.0300    1.1376   clock uncertainty
-                                 0.0000    1.1376   clock reconvergence pessimism
-                                -0.0329    1.1047   library setup time
-                                           1.1047   data required time
+        1    2.4828    0.0092    0.0024    1.0024 ^ clk (in)
+        1   19.7899    0.0077    0.0144    1.0168 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   16.7819    0.0172    0.0514    1.0683 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        6   19.2518    0.0164    0.0269    1.0952 ^ clkbuf_1_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3    6.6188    0.0099    0.0296    1.1248 ^ clkbuf_2_3_0_clk/Y (BUFx12_ASAP7_75t_L)
+        5   12.8451    0.0115    0.0176    1.1424 ^ clkbuf_3_7_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4    8.5999    0.0102    0.0164    1.1588 ^ clkbuf_5_29_0_clk/Y (BUFx12_ASAP7_75t_L)
+        9   23.7300    0.0184    0.0210    1.1798 ^ clkbuf_7_117__f_clk/Y (BUFx12_ASAP7_75t_L)
+                       0.0187    0.0013    1.1811 ^ u_east.u_flush.g_entry[1].u_gate.u_icg_3/CLK (ICGx3_ASAP7_75t_L)
+                                -0.0300    1.1511   clock uncertainty
+                                 0.0000    1.1511   clock reconvergence pessimism
+                                -0.0300    1.1212   library setup time
+                                           1.1212   data required time
    -------------------------------------------------------------------------------------
-                                           1.1047   data required time
-                                          -0.8196   data arrival time
+                                           1.1212   data required time
+                                          -0.8205   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.2850   slack (MET)
+                                           0.3007   slack (MET)
 
 Worst hold path at FF
 ---------------------
 
 .. code-block:: text
 
-   Startpoint: g_bank[0].u_bank.issue_set[5]$_DFF_P_
+   Startpoint: g_bank[2].u_bank.wd_q_mask[249]$_DFF_P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: g_bank[0].u_bank.rd_q_set[5]$_DFF_P_
+   Endpoint: g_bank[2].u_bank.wd_q_tag[120]$_SDFF_PP0_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: min
@@ -211,44 +194,39 @@ Worst hold path at FF
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    4.5893    0.0134    0.0052    0.0052 ^ clk (in)
-        2   22.2446    0.0073    0.0102    0.0154 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        1    6.1974    0.0083    0.0182    0.0336 ^ delaybuf_35_clk/Y (BUFx12_ASAP7_75t_L)
-        1    7.3160    0.0093    0.0185    0.0521 ^ delaybuf_36_clk/Y (BUFx12_ASAP7_75t_L)
-        1    8.4937    0.0100    0.0184    0.0705 ^ delaybuf_37_clk/Y (BUFx12_ASAP7_75t_L)
-        1    1.2762    0.0062    0.0190    0.0895 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
-        2   12.2869    0.0120    0.0141    0.1036 ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2   10.3824    0.0116    0.0232    0.1268 ^ clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        3   10.3469    0.0113    0.0196    0.1464 ^ clkbuf_2_3_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        2   10.8892    0.0116    0.0205    0.1669 ^ clkbuf_3_6_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
-       12   17.7832    0.0161    0.0215    0.1884 ^ clkbuf_4_12__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
-        9    6.0966    0.0097    0.0178    0.2061 ^ clkbuf_leaf_70_clk_regs/Y (BUFx8_ASAP7_75t_L)
-                       0.0101    0.0010    0.2071 ^ g_bank[0].u_bank.issue_set[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-        4    3.7398    0.0279    0.0373    0.2444 ^ g_bank[0].u_bank.issue_set[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        1    0.7409    0.0062    0.0169    0.2613 ^ hold14302/Y (BUFx2_ASAP7_75t_R)
-        1    0.6919    0.0054    0.0047    0.2660 v _36464_/Y (INVx1_ASAP7_75t_R)
-                       0.0054    0.0000    0.2661 v g_bank[0].u_bank.rd_q_set[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           0.2661   data arrival time
+        1    2.4828    0.0092    0.0024    0.0024 ^ clk (in)
+        1   19.7899    0.0077    0.0144    0.0168 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   16.7819    0.0172    0.0514    0.0683 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3   11.3227    0.0120    0.0224    0.0907 ^ clkbuf_1_0_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3    8.7059    0.0104    0.0215    0.1122 ^ clkbuf_2_0_0_clk/Y (BUFx12_ASAP7_75t_L)
+        5   12.4970    0.0118    0.0192    0.1314 ^ clkbuf_3_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   12.8074    0.0129    0.0216    0.1529 ^ clkbuf_5_5_0_clk/Y (BUFx12_ASAP7_75t_L)
+       11   26.5915    0.0145    0.0182    0.1711 ^ clkbuf_7_21__f_clk/Y (BUFx16f_ASAP7_75t_L)
+       15    8.4893    0.0191    0.0205    0.1916 ^ g_bank[2].u_bank.u_wd_gate.u_icg_14/GCLK (ICGx3_ASAP7_75t_L)
+                       0.0192    0.0007    0.1923 ^ g_bank[2].u_bank.wd_q_mask[249]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    5.8787    0.0362    0.0424    0.2348 v g_bank[2].u_bank.wd_q_mask[249]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.8489    0.0067    0.0219    0.2567 v hold13563/Y (BUFx2_ASAP7_75t_R)
+                       0.0067    0.0001    0.2568 v g_bank[2].u_bank.wd_q_tag[120]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)
+                                           0.2568   data arrival time
 
                                  0.0000    0.0000   clock clk (rise edge)
                                  0.0000    0.0000   clock source latency
-        1    5.0334    0.0142    0.0063    0.0063 ^ clk (in)
-        2   22.8149    0.0075    0.0114    0.0177 ^ wire12463/Y (BUFx12f_ASAP7_75t_SL)
-        2   19.9510    0.0197    0.0594    0.0771 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
-        4   30.5565    0.0149    0.0275    0.1046 ^ clkbuf_1_0_0_clk/Y (BUFx24_ASAP7_75t_L)
-        2   15.6099    0.0168    0.0253    0.1299 ^ clkbuf_leaf_7_clk/Y (BUFx8_ASAP7_75t_L)
-        1    1.5600    0.0124    0.0275    0.1574 ^ g_bank[0].u_bank.u_rd_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
-        4   13.1062    0.0131    0.0177    0.1751 ^ clkbuf_0_g_bank[0].u_bank.rd_gclk/Y (BUFx12_ASAP7_75t_L)
-        2    7.7161    0.0098    0.0227    0.1978 ^ clkbuf_2_0_0_g_bank[0].u_bank.rd_gclk/Y (BUFx12_ASAP7_75t_L)
-       11   23.3567    0.0187    0.0233    0.2211 ^ clkbuf_3_0__f_g_bank[0].u_bank.rd_gclk/Y (BUFx12_ASAP7_75t_L)
-        7    5.7543    0.0096    0.0250    0.2461 ^ clkbuf_leaf_66_g_bank[0].u_bank.rd_gclk/Y (BUFx8_ASAP7_75t_L)
-                       0.0097    0.0005    0.2466 ^ g_bank[0].u_bank.rd_q_set[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0080    0.2546   clock uncertainty
-                                -0.0023    0.2522   clock reconvergence pessimism
-                                 0.0047    0.2569   library hold time
-                                           0.2569   data required time
+        1    3.0446    0.0102    0.0032    0.0032 ^ clk (in)
+        1   20.0750    0.0078    0.0162    0.0194 ^ clk_trunk_buf/Y (BUFx24_ASAP7_75t_L)
+        2   17.3521    0.0176    0.0576    0.0770 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+        6   22.0690    0.0181    0.0305    0.1076 ^ clkbuf_1_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+        3   10.6770    0.0117    0.0265    0.1340 ^ clkbuf_2_2_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   12.4886    0.0123    0.0261    0.1601 ^ clkbuf_3_4_0_clk/Y (BUFx12_ASAP7_75t_L)
+        4   16.2567    0.0150    0.0240    0.1841 ^ clkbuf_5_17_0_clk/Y (BUFx12_ASAP7_75t_L)
+       12   42.4566    0.0208    0.0273    0.2115 ^ clkbuf_7_68__f_clk/Y (BUFx24_ASAP7_75t_L)
+       12    9.8870    0.0182    0.0302    0.2416 ^ g_bank[2].u_bank.u_wd_gate.u_icg_5/GCLK (ICGx4_ASAP7_75t_L)
+                       0.0185    0.0015    0.2431 ^ g_bank[2].u_bank.wd_q_tag[120]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2511   clock uncertainty
+                                -0.0088    0.2424   clock reconvergence pessimism
+                                 0.0066    0.2489   library hold time
+                                           0.2489   data required time
    -------------------------------------------------------------------------------------
-                                           0.2569   data required time
-                                          -0.2661   data arrival time
+                                           0.2489   data required time
+                                          -0.2568   data arrival time
    -------------------------------------------------------------------------------------
-                                           0.0092   slack (MET)
+                                           0.0079   slack (MET)

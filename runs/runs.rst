@@ -8,7 +8,9 @@ judged. Area is the standard-cell area without the macros (16,854 um2).
 The third pass (place-4 to final-3) ran in an emptied build/dlt. It was stopped twice after
 the tree (runs cts-9 and cts-10) and restarted from the tree stage once its script was fixed.
 The fourth pass (synth-3 to final-4) is the flow part of run signoff-4, one ``make signoff`` in a
-fresh clone with an empty build folder.
+fresh clone with an empty build folder, and the fifth pass (synth-4 to final-5) that of run
+signoff-5. Runs cts-15 to cts-17 and groute-5 and groute-6 ran the tree and global routing stages
+of release 1.1 on the fourth pass's placed block.
 Register skew is the spread of the register clock arrivals at SS that the stage's clock report
 gives, and the buffers and delay cells are counted in the final netlist.
 
@@ -495,6 +497,78 @@ gives, and the buffers and delay cells are counted in the final netlist.
      - not measured
      - 5,884
      - runs/cts.rst
+   * - synth-4, place-6
+     - e4eb51e
+     - Synthesis, floorplan and placement of the fifth pass, identical to the fourth pass's databases
+     - +4.4 (place)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - n/a
+     - not counted
+     - runs/route.rst
+   * - cts-18
+     - e4eb51e
+     - Clock tree with the gates at its leaves, fifth pass, identical to cts-17
+     - +10.4
+     - 0
+     - +8.0 (FF)
+     - not run
+     - not run
+     - 6,399
+     - 43.6
+     - 4,710
+     - runs/route.rst
+   * - groute-7
+     - e4eb51e
+     - Global route and repair with a 15 ps setup margin, no overflow
+     - +22.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - n/a
+     - not kept
+     - not measured
+     - not counted
+     - runs/route.rst
+   * - route-6
+     - e4eb51e
+     - Detailed route and fill
+     - +45.1 (extracted, in fix-7)
+     - not kept
+     - +4.3 (FF, extracted)
+     - 0
+     - 0
+     - not kept
+     - not measured
+     - not counted
+     - runs/route.rst
+   * - fix-7
+     - e4eb51e
+     - Routed repair on extracted wires
+     - +47.2 (extracted)
+     - 0
+     - +7.9 (FF, extracted)
+     - n/a
+     - 0
+     - not kept
+     - not measured
+     - not counted
+     - runs/route.rst
+   * - final-5
+     - e4eb51e
+     - Netlist, GDS, extraction
+     - +47.2
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (router)
+     - 6,509 (sign-off's cell area)
+     - 62.7
+     - 5,917
+     - runs/route.rst
 
 Sign-off runs on the sources and the placed database:
 
@@ -564,3 +638,11 @@ Sign-off runs on the sources and the placed database:
      - ``make release THREADS=8`` on the blocks of signoff-4
      - Both SIGNOFF PASS: base 29 checks passed, ECO revision 30; the record check reproduced the
        committed figures of both. Record in runs/signoff.rst
+   * - signoff-5
+     - e4eb51e
+     - ``make signoff THREADS=8`` in a fresh clone with an empty build folder: the flow from synthesis (synth-4 to final-5), both revisions' views, ``signoff run signoff/dlt.toml --record`` and ``signoff run signoff/dlt_eco.toml --record`` with every own check
+     - Both SIGNOFF PASS: base 28 checks passed, ECO revision 29 (frozen among them). Setup +47.2 ps at SS, hold +7.9 ps at FF, register skew 56.0 ps in sign-off and 62.7 ps in the own check, which fails and is listed in signoff/pending. 135 minutes, exit status 0, ending open on that check. Record in runs/signoff.rst
+   * - eco-3
+     - e4eb51e
+     - ``make eco THREADS=8`` (part of signoff-5)
+     - 0 cells added, moved or resized, 30 hint nets rerouted, 0 router violations. Record in runs/eco.rst

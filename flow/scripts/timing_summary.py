@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -119,7 +120,11 @@ class Report:
         status, text = self.item("slack", f"{kind}/{mode}/{corner}")
         found = match(SLACK_TEXT, text, f"slack {kind}/{mode}/{corner}")
         value = self.figure(f"{kind}_slack_{mode}_{corner}_ns")
-        if abs(value - float(found["slack"])) > 5e-6:
+        # The item prints five significant digits, so a figure may differ by half a unit of
+        # the fifth
+        printed = float(found["slack"])
+        unit = 10 ** (math.floor(math.log10(abs(printed))) - 4) if printed else 1e-9
+        if abs(value - printed) > 0.5 * unit + 1e-12:
             raise ReportError(f"{self.label} report: figure {kind}_slack_{mode}_{corner}_ns ({value}) "
                               f"differs from its item ({found['slack']})")
         return status, value, found
