@@ -646,3 +646,8 @@ Sign-off runs on the sources and the placed database:
      - e4eb51e
      - ``make eco THREADS=8`` (part of signoff-5)
      - 0 cells added, moved or resized, 30 hint nets rerouted, 0 router violations. Record in runs/eco.rst
+   * - release-3
+     - acf7d5f (flow inputs of e4eb51e)
+     - ``make release`` on the blocks of signoff-5
+     - Both SIGNOFF PASS: base 29 checks passed, ECO revision 30; the record check reproduced the
+       committed figures of both (19 and 21 items). 24 minutes. Record in runs/signoff.rst

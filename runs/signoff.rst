@@ -694,3 +694,22 @@ fixed objects and hint pin checks pass and each fails on its broken input.
 
 Power at TT rose by 1.9 mW, almost all of it in the clock network (5.95 mW against 4.19 mW),
 against the release's aim of no increase. It is listed in signoff/pending with its likely cause.
+
+Run release-3
+-------------
+
+``make release`` (``signoff run signoff/dlt.toml --release`` and ``signoff run
+signoff/dlt_eco.toml --release``) on the blocks of run signoff-5, in the same clone at commit
+acf7d5f, whose flow inputs are those of e4eb51e and whose runs/signoff.csv is the one signoff-5
+recorded. signoff/pending held the two rows ``register_skew`` and ``power_tt``, which are the
+project's own. 24 minutes, exit status 0:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both revisions pass the release bars, and the record check reproduced every committed figure of
+both (setup +47.2 ps, hold +7.9 ps, power 104.47 mW, 0 ECO cells changed among them).

@@ -16,7 +16,7 @@ ring on the south edge. The routed picture with fill is [runs/route.png](runs/ro
 
 ## Status
 
-**Release 1.1. Both revisions pass sign-off, and two targets of the project's own are missed.**
+**Release 1.1. Both revisions pass sign-off, and two targets of the release are missed.**
 Release 1.1 is this commit, with the figures of run signoff-5 at commit e4eb51e: one
 `make signoff THREADS=8` in a fresh clone with an empty build folder, which built the base from
 synthesis to GDS, the ECO revision and the hand-off views of both, and judged them in
@@ -31,7 +31,8 @@ specification*, section Clocking), and the RTL is unchanged since release 1.0.
 - Every own check passes and fails on its broken input, except the register skew check, which
   fails at 62.7 ps against the specification's 35 ps and stands in signoff/pending. `make
   signoff` therefore ends "open, listed in signoff/pending: register-skew".
-- `signoff run --release` on both revisions (run release-3, `make release`): RELEASE_RESULT
+- `signoff run --release` on both revisions (run release-3, `make release`): SIGNOFF PASS for
+  both, with the record check reproducing the committed figures.
 - Missed and listed in signoff/pending: the register skew (62.7 ps at SS, 56.0 ps in sign-off's
   own figure, against 35 ps) and the power at TT (104.5 mW against release 1.0's 102.6 mW).
   With these two open, the design is not signed off against all of its own targets.
