@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts groute route fix final views picture power-sources scan-shift clean-flow FORCE \
-  ci signoff release model model-test function early floorplan-check four-state vt-share shift-timing register-skew eco-budget
+  ci signoff release model model-test function early floorplan-check four-state vt-share shift-timing register-skew eco-budget power-split
 
 THREADS ?= 8
 NUM_BANKS ?= $(shell echo 'source flow/dlt/setup.tcl; puts $$num_banks' | tclsh)
@@ -73,7 +73,7 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 
 # Clock tree and repair at both corners
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/dlt/clock.tcl flow/scripts/clock_report.tcl \
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt flow/scripts/cts.tcl flow/dlt/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_report.tcl \
 	  $(SETUP) $(SDC_FILES) -- THREADS=$(THREADS)
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
@@ -134,10 +134,10 @@ picture: $(BUILD)/6_final.gds
 # Scan shift through every chain of the final netlist, then on a copy with one stage skipped,
 # which must fail
 scan-shift: $(BUILD)/6_final.gds
-	tests/scan_shift/run $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
+	tests/scan_shift/run $(BUILD)/6_final.v $(BUILD)/scan_chains_tree.txt
 	@echo "scan shift: the broken copy must fail"
 	@if BUILD_DIR=$(BUILD)/broken tests/scan_shift/run --break tests/cases/scan_moved_si.txt \
-	    $(BUILD)/6_final.v $(BUILD)/scan_chains.txt > $(LOGS)/scan_shift_broken.log 2>&1; then \
+	    $(BUILD)/6_final.v $(BUILD)/scan_chains_tree.txt > $(LOGS)/scan_shift_broken.log 2>&1; then \
 	  echo "scan shift: FAIL, the broken copy passed"; exit 1; \
 	fi
 	@grep "mismatches" $(LOGS)/scan_shift_broken.log | grep -v " 0 mismatches"
@@ -200,6 +200,7 @@ vt-share: $(BUILD)/3_place.odb
 signoff: $(BUILD)/6_final.gds views
 	@failed=""; open=""; \
 	$(SIGNOFF) -D build=$(BUILD) --record --out build/signoff/dlt || failed="$$failed signoff"; \
+	$(MAKE) power-split || failed="$$failed power-split"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	BUILD_DIR=$(BUILD)/final_checks tests/four_state/run $(BUILD)/6_final.v || failed="$$failed four-state"; \
 	DLT_ODB=$(BUILD)/6_final.odb openroad -no_splash -no_init -exit tests/netlist_checks/vt_share.tcl || failed="$$failed vt-share"; \
@@ -214,6 +215,11 @@ signoff: $(BUILD)/6_final.gds views
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "make signoff: open, listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "make signoff: every step passed"
+
+# Power of the final block by clock cell class, from sign-off's table of each instance
+power-split:
+	DLT_ODB=$(BUILD)/6_final.odb DLT_POWER=build/signoff/dlt/power/instances.tsv DLT_OUT=$(REPORTS) \
+	  $(OPENROAD) flow/scripts/power_split.tcl 2>&1 | tee $(LOGS)/power_split.log
 
 # Shift timing of the final block with scan_en free, at SS and at FF, then on a copy with a
 # clock gate cut from the tree, which must fail

@@ -436,7 +436,8 @@ Clocking
 --------
 
 ``clk`` enters on the west edge and drives one tree over the whole core. The plan below sets the
-tree's structure and its targets. Release 1.1 builds it in ``flow/dlt/clock.tcl``.
+tree's structure and its targets. ``flow/dlt/clock.tcl`` builds it, and
+``flow/scripts/scan_reorder.tcl`` orders the scan chains on it.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +447,9 @@ tree's structure and its targets. Release 1.1 builds it in ``flow/dlt/clock.tcl`
      - Plan
    * - Root and trunk
      - A ``BUFx16f`` beside the ``clk`` pin drives the trunk to the tree's root buffer at the
-       middle of the registers. The port's driver then sees only a short wire.
+       middle of the registers. The port's driver then sees only a short wire. The clock slew
+       repair of the tree stage can size it up, and it is a ``BUFx24`` in the final blocks of
+       releases 1.1 and 1.2.
    * - Register tree
      - The tree builder builds one tree over all 7,815 ``clk`` registers, with every clock gate
        taken off the net first, so that there are no gate subtrees to balance against the
@@ -454,26 +457,38 @@ tree's structure and its targets. Release 1.1 builds it in ``flow/dlt/clock.tcl`
        added, because the leaves are rebuilt afterwards. The tree has up to seven buffer levels
        between the root buffer and the leaf drivers, and fewer where registers are sparse.
    * - Clock gates
-     - Each ``dlt_clock_gate`` instance is copied at the leaves. The registers under each net
-       above the leaves are grouped by their gate and split by location into leaves of at most
-       16 registers. A gated leaf is driven by a copy of its gate (``ICGx1`` to ``ICGx5``, with
-       the same enable and test enable), placed at the median of its registers, and an ungated
-       leaf by a leaf buffer. Both hang on the same net, so gated and ungated registers sit at
-       the same depth.
+     - Each register clock gate is copied at the leaves. The registers under each net above
+       the leaves are grouped by their gate and split by location into leaves of at most 16
+       registers. A gated leaf is driven by a copy of its gate (``ICGx1`` to ``ICGx5``, with the
+       same enable and test enable), placed at the median of its registers, and an ungated leaf
+       by a leaf buffer. Both hang on the same net, so gated and ungated registers sit at the
+       same depth. The tree above the leaves takes the clock on every cycle. Larger leaves do
+       not pay for that, because the placer interleaves the registers of neighboring gates:
+       at most 32 registers a leaf still left 685 of the 846 gates and lowered the estimated
+       clock power by 2%, and a gate at the root of its own subtree for the nine gates of 200
+       registers or more lowered it by 15% but spread the registers over 112 ps (runs cts-19
+       and cts-21, estimates on the placed block with every gate enabled a fifth of the
+       time).
    * - Balancing
-     - A leaf more than 8 ps from the register mean at SS moves to the tree net, within 40 um,
-       whose arrival brings it nearest the mean, and each leaf driver is then sized to the size
-       that brings its leaf nearest the mean, measured rather than assumed. A leaf still more
-       than 12 ps early, which hangs two levels higher than its neighbors, gets a ``BUFx4``
-       ahead of its driver.
+     - A leaf more than 8 ps from the register mean at SS moves to the tree net whose arrival
+       brings it nearest the mean, within 40 um of one of that net's loads and 30 um of its
+       driver, so that the new wire stays short once routed. Each leaf driver is then sized to
+       the size that brings its leaf nearest the mean, measured rather than assumed. A leaf
+       still more than 12 ps early, which hangs two levels higher than its neighbors, gets a
+       ``BUFx4`` ahead of its driver, and a second one if it is still that early.
    * - Macros
-     - Each macro's clock pin is taken off the tree before it is built. It gets a buffer beside
-       the pin, fed by a second buffer at a tree net whose arrival puts the pin 40 ps ahead of the
-       registers at FF.
+     - Each macro is clocked through a clock gate of its own in ``dlt_sram``, enabled by the
+       macro's chip enable. The gate is taken off the tree before it is built, placed beside the
+       macro's clock pin, and fed by a buffer at a tree net whose arrival puts the pin 40 ps
+       ahead of the registers at FF.
    * - Layers and rules
      - Clock wires are estimated on M5 while the tree is built, and clock nets are routed on M4
        and above. No non-default rule is applied, because repair after the tree stops with
        ODB-0445 on nets that carry one.
+   * - Scan order
+     - Once the tree is built, each chain is reordered between its fixed head and tail, so
+       that consecutive flops share a leaf wherever they can and otherwise part as low in the
+       tree as they can. The chain list for the scan shift simulation follows the new order.
    * - ``ring_clk``
      - A separate small tree in the west strip, over about 390 flops.
 
@@ -485,7 +500,11 @@ SS, so the target is 35 ps of register skew at SS (18 ps at FF), taken as the sp
 registers' late arrivals at SS with OCV. The target measures the tree and leaves OCV out of the
 hop's budget. A hop between flops whose clock paths part high in the tree also loses 5% of the
 insertion below the parting point on each side, and hold repair with OCV buffers those hops.
-Because the chains are stitched by location, most hops share a leaf or the net above it.
+The chains are stitched by location at placement, before the tree regroups the registers into
+leaves by gate, so in release 1.1 only 62% of the hops shared a leaf and 1,849 of the 2,281 hold
+buffers sat on scan inputs. The tree stage therefore reorders each chain by leaf. The members,
+the head and the tail of every chain stay as stitched, and the chain's flops are sorted by a
+depth-first walk of the tree and then by location within a leaf.
 
 The insertion target follows from OCV. Each launch and capture path carries 5% on the part of
 the tree that it does not share with the other. Sign-off removes the pessimism on the shared
@@ -504,6 +523,21 @@ ps at SS, which the paths into the macros can spare (118 ps of setup slack at 40
 1.0). It gives the same time to the read path in the first half of the merge loop, which the
 budget below does not count.
 
+Each macro takes its Liberty clock energy (2.69 pJ a cycle) on every edge at its clock pin,
+whatever its chip enable, so in release 1.1 the twelve macros drew 32.3 mW on idle cycles as
+much as on accesses. The workload enables a tag macro on 36% of the cycles and a dirty macro on
+22 to 24%. ``dlt_sram`` therefore clocks its macro through a ``dlt_clock_gate`` whose enable is
+the macro's chip enable (``ce``) and whose test enable is ``scan_en``. Without ``ce_in`` the
+macro neither reads nor writes and its output holds, so stopping its clock changes no function.
+The enable is computed from registers in the cycle before the edge (``pick_event``,
+``head_forward`` and the slot's registered enables), and the gate's clock arrives 40 ps or more
+ahead of the registers, so at SS the enable must reach the gate about that much earlier than it
+reaches the macro's ``ce_in``. During reset the slot's enables and the event queue's valid are
+held low, so no macro is clocked until the reset walk starts, and the walk's writes enable their
+own clocks. In shift mode the gates are open and the macros are clocked on every shift cycle, as
+in release 1.1. The gate's own delay is about 30 ps at FF, so it is placed beside the pin and fed
+by a buffer at the tap, and the taps are searched over 250 um.
+
 Port registers must stay within 50 ps of the register mean at every corner, which a tree within
 the skew target meets by itself. The tree stage still moves a port register that ends up more
 than 30 ps from the mean to a nearby tree net, and gives those that no nearby net brings within
@@ -515,7 +549,7 @@ meet the ECO's 500 ps budgets in the base, and the ECO need not move them. The E
 the tree exactly as built, including every gate copy.
 
 ``dlt_clock_gate`` instances gate the bank queue entries, ``rd_q``, ``wd_q``, the record FIFOs, the
-east strip's transfer registers and the flush and hint queues. They are instantiated in the RTL
+east strip's transfer registers, the flush and hint queues and the twelve macros. They are instantiated in the RTL
 for each gated group, and synthesis infers none, because the kit's inferred gate ties its test
 enable low and would break the shift. The gate copies at the leaves are made by the tree stage on
 the placed netlist and leave the RTL unchanged. Equivalence, the gate-level simulation and the

@@ -291,30 +291,33 @@ module dlt_bank
   assign mask_wdata = wd_q_mask & {MASKS_W{walk_done}};
 
   dlt_sram u_sram_tag (
-    .clk   (clk),
-    .ce    (ce_tag),
-    .we    (wd_we_tag),
-    .addr  (sram_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce_tag),
+    .we      (wd_we_tag),
+    .addr    (sram_addr),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata)
   );
 
   dlt_sram u_sram_dirty_a (
-    .clk   (clk),
-    .ce    (ce_a),
-    .we    (wd_we_a),
-    .addr  (sram_addr),
-    .wdata (mask_wdata[127:0]),
-    .rdata (dirty_a_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce_a),
+    .we      (wd_we_a),
+    .addr    (sram_addr),
+    .wdata   (mask_wdata[127:0]),
+    .rdata   (dirty_a_rdata)
   );
 
   dlt_sram u_sram_dirty_b (
-    .clk   (clk),
-    .ce    (ce_b),
-    .we    (wd_we_b),
-    .addr  (sram_addr),
-    .wdata (mask_wdata[255:128]),
-    .rdata (dirty_b_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce_b),
+    .we      (wd_we_b),
+    .addr    (sram_addr),
+    .wdata   (mask_wdata[255:128]),
+    .rdata   (dirty_b_rdata)
   );
 
   // forward the previous result

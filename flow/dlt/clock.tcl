@@ -3,20 +3,23 @@
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Take the SRAM clock pins off the net, so that the tree builder gives them no macro tree
+# Take the SRAM clock gates off the net, so that the tree builder gives them no macro tree
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] ne $clock_net} {
-    error "[$inst getName] is not clocked by the clk port"
+  set gclk [[$inst findITerm clk] getNet]
+  set gate [expr {$gclk eq "NULL" ? "NULL" : [$gclk getFirstDriverInst]}]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]
+      || [[$gate findITerm CLK] getNet] ne $clock_net || [llength [$gclk getITerms]] != 2} {
+    error "[$inst getName] is not clocked through a clock gate of its own on the clk port"
   }
-  $pin disconnect
-  lappend srams $inst
+  [$gate findITerm CLK] disconnect
+  $gclk setSigType CLOCK
+  lappend srams $inst $gate
 }
-puts "Clock: [llength $srams] SRAM clock pins taken off clk"
+puts "Clock: [expr {[llength $srams] / 2}] SRAM clock gates taken off clk"
 
 # Take every clock gate of clk off the net, with its registers on clk itself. The tree builder
 # then builds one register tree without gate subtrees, and the gates come back at its leaves.
@@ -465,6 +468,43 @@ dict for {key items} $mixed {
 }
 puts "Clock: [dict size $mixed] groups of gated registers on nets that also drive tree buffers"
 
+# Give the ungated registers left on such nets a leaf buffer of their own on the same net, so
+# that they sit at the depth of the net's other leaves. One left on its net was 48 ps ahead of
+# the register mean in run cts-20, the earliest register of the tree.
+set lone_buffers 0
+dict for {net driver} $tree_nets {
+  set registers {}
+  set drives_leaves 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|ICG)} [$master getName]]} {
+      set drives_leaves 1
+    } elseif {![$master isBlock] && [$master isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$drives_leaves || [llength $registers] == 0} {
+    continue
+  }
+  set name "[$net getName]_lone"
+  regsub -all {[\\\[\]]} $name "" name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  place_at $buffer [median_point [lmap iterm $registers {$iterm getInst}]]
+  incr lone_buffers
+}
+puts "Clock: $lone_buffers leaf buffers for ungated registers on nets that also drive leaves"
+
 foreach gate $gates {
   if {![dict exists $gate_copies $gate]} {
     error "clock gate [$gate getName] has no registers on the tree"
@@ -475,27 +515,30 @@ center_leaves
 estimate_parasitics -placement
 register_spread "gates at the leaves"
 
-# Give each SRAM a clock buffer of its own beside its clock pin, fed from the tree net whose
+# Feed each SRAM clock gate, placed beside the macro's clock pin, from the tree net whose
 # arrival puts the pin ahead of the registers at FF, where the macros' 50 ps input hold is
-# checked. In release 1.0 the buffer sat at the tap and drove up to 100 um of wire into the 25 fF
-# pin, a delay that does not shrink at FF, so the planned lead was gone there. Beside the pin,
-# the buffer's input is the only load on that wire. The lead is set and measured at FF, and it
-# comes out larger at SS, where the paths into the macros can spare it.
+# checked. A buffer at the tap drives the wire to the gate, whose input is its only load, because
+# a macro's wire hung on a tree net slowed every sink of that net (runs cts-16 and cts-23). The
+# gate takes about 30 ps at FF, against 12 ps for the buffer of release 1.1, so the taps are
+# searched over 250 um with a light distance penalty. The lead is set and measured at FF, and it
+# comes out larger at SS, where the paths into the macros can spare it. The gate stops the
+# macro's clock on cycles without a chip enable.
 set taps [tree_taps $tree_nets]
 set sram_lead 40.0
-set sram_reach [expr {150.0 * [$block getDbUnitsPerMicron]}]
-set sram_buffer BUFx12_ASAP7_75t_L
-set buffer_delay 40.0
-set master [[ord::get_db] findMaster $sram_buffer]
+set sram_reach [expr {250.0 * [$block getDbUnitsPerMicron]}]
+set sram_per_dbu [expr {0.1 / [$block getDbUnitsPerMicron]}]
+set sram_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gate_delay 60.0
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set fast_mean [register_mean arrival_min_rise]
 set sram_taps {}
-foreach sram $srams {
+foreach {sram gate} $srams {
   set pin [$sram findITerm clk]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set target [expr {$fast_mean - $sram_lead - $buffer_delay}]
-  lassign [pick_tap $taps $pin_x $pin_y $target $sram_reach $per_dbu 3] net arrival distance near
+  set target [expr {$fast_mean - $sram_lead - $gate_delay}]
+  lassign [pick_tap $taps $pin_x $pin_y $target $sram_reach $sram_per_dbu 3] net arrival distance near
   set name "[$sram getName]_clkbuf"
   regsub -all {[\\\[\]]} $name "" name
   regsub -all {\.} $name "_" name
@@ -506,14 +549,10 @@ foreach sram $srams {
   [$feeder findITerm Y] connect $wire
   $feeder setLocation {*}$near
   $feeder setPlacementStatus PLACED
-  set buffer [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block "${name}_net"]
-  $out setSigType CLOCK
-  [$buffer findITerm A] connect $wire
-  [$buffer findITerm Y] connect $out
-  $pin connect $out
-  $buffer setLocation [expr {$pin_x - [$master getWidth]}] $pin_y
-  $buffer setPlacementStatus PLACED
+  $gate swapMaster $sram_gate
+  [$gate findITerm CLK] connect $wire
+  $gate setLocation [expr {$pin_x - [$sram_gate getWidth]}] $pin_y
+  $gate setPlacementStatus PLACED
   lappend sram_taps $sram $feeder $net $pin_x $pin_y
 }
 
@@ -531,7 +570,7 @@ foreach round {1 2 3} {
     set input [$buffer findITerm A]
     set old [lsearch -inline -index 0 $taps [$input getNet]]
     set target [expr {[lindex $old 3] - $error}]
-    lassign [pick_tap $taps $pin_x $pin_y $target $sram_reach $per_dbu 3] net arrival distance near
+    lassign [pick_tap $taps $pin_x $pin_y $target $sram_reach $sram_per_dbu 3] net arrival distance near
     if {$net ne [$input getNet]} {
       $input disconnect
       $input connect $net
@@ -613,9 +652,12 @@ proc repair_clock_slew {} {
 repair_clock_slew
 register_spread "after the first slew repair"
 
-# Balance the leaves against the register mean at SS. A leaf more than 10 ps off moves to the
-# tree net, within 40 um of one of its loads, whose arrival there brings the leaf nearest the
-# mean. A net takes at most one moved leaf a round, since each new load delays its other loads.
+# Balance the leaves against the register mean at SS. A leaf more than 8 ps off moves to the
+# tree net, within 40 um of one of its loads and 30 um of its driver, whose arrival there brings
+# the leaf nearest the mean. A net takes at most one moved leaf a round, since each new load
+# delays its other loads. The bound on the driver's distance keeps the new wire short, because
+# leaves moved 50 um from their new driver were the latest registers once routed in release 1.1,
+# slower than the M5 estimate that chose them.
 proc branch_points {tree_nets} {
   set points {}
   dict for {net buffer} $tree_nets {
@@ -636,7 +678,8 @@ proc branch_points {tree_nets} {
         continue
       }
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lappend points [list $net {*}[[$iterm getInst] getLocation] [get_property $pin arrival_max_rise]]
+      lappend points [list $net {*}[[$iterm getInst] getLocation] [get_property $pin arrival_max_rise] \
+        {*}[$buffer getLocation]]
     }
   }
   return $points
@@ -649,6 +692,7 @@ proc leaf_input {inst} {
 set balance_band 5.0
 set move_band 8.0
 set move_reach [expr {40.0 * [$block getDbUnitsPerMicron]}]
+set driver_reach [expr {30.0 * [$block getDbUnitsPerMicron]}]
 foreach round {1 2 3 4 5 6 7 8} {
   set target [register_mean arrival_max_rise]
   set points [branch_points $tree_nets]
@@ -671,12 +715,12 @@ foreach round {1 2 3 4 5 6 7 8} {
       set best ""
       set best_error [expr {abs($error) - 4.0}]
       foreach point $points {
-        lassign $point net point_x point_y arrival
+        lassign $point net point_x point_y arrival driver_x driver_y
         if {$net eq [$input getNet] || [dict exists $used $net]} {
           continue
         }
         set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-        if {$distance > $move_reach} {
+        if {$distance > $move_reach || abs($driver_x - $x) + abs($driver_y - $y) > $driver_reach} {
           continue
         }
         set predicted [expr {abs($arrival + $delay + $per_dbu * $distance - $target)}]
@@ -792,48 +836,52 @@ foreach round {1 2} {
 }
 
 # Give each leaf still more than 12 ps early a buffer ahead of its driver, where the tree has no
-# later net nearby, and keep the buffer only where it brought the leaf nearer the mean
+# later net nearby, and keep the buffer only where it brought the leaf nearer the mean. A second
+# round adds another to leaves that one buffer left early, up to 45 ps before the mean in
+# run cts-19.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set target [register_mean arrival_max_rise]
-set before [leaf_errors $target]
-set delays {}
-dict for {inst error} $before {
-  set input [leaf_input $inst]
-  if {$error >= -12.0 || ![dict exists $tree_nets [$input getNet]]} {
-    continue
-  }
-  set name "[$inst getName]_delay"
-  regsub -all {[\\\[\]]} $name "" name
-  regsub -all {\.} $name "_" name
-  set buffer [odb::dbInst_create $block $delay_master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  set parent [$input getNet]
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend delays $inst $buffer $net $parent
-}
-estimate_parasitics -placement
-set after [leaf_errors $target]
-set kept 0
-foreach {inst buffer net parent} $delays {
-  if {abs([dict get $after $inst]) >= abs([dict get $before $inst]) - 1.0} {
+foreach round {1 2} {
+  set target [register_mean arrival_max_rise]
+  set before [leaf_errors $target]
+  set delays {}
+  dict for {inst error} $before {
     set input [leaf_input $inst]
+    if {$error >= -12.0 || ![dict exists $tree_nets [$input getNet]]} {
+      continue
+    }
+    set name "[$inst getName]_delay[expr {$round > 1 ? $round : ""}]"
+    regsub -all {[\\\[\]]} $name "" name
+    regsub -all {\.} $name "_" name
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    set parent [$input getNet]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
     $input disconnect
-    $input connect $parent
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  } else {
-    dict set tree_nets $net $buffer
-    incr kept
+    $input connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend delays $inst $buffer $net $parent
   }
+  estimate_parasitics -placement
+  set after [leaf_errors $target]
+  set kept 0
+  foreach {inst buffer net parent} $delays {
+    if {abs([dict get $after $inst]) >= abs([dict get $before $inst]) - 1.0} {
+      set input [leaf_input $inst]
+      $input disconnect
+      $input connect $parent
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    } else {
+      dict set tree_nets $net $buffer
+      incr kept
+    }
+  }
+  estimate_parasitics -placement
+  register_spread [format "round %d, %d of %d early leaves delayed by a buffer" $round $kept [expr {[llength $delays] / 4}]]
 }
-estimate_parasitics -placement
-register_spread [format "%d of %d early leaves delayed by a buffer" $kept [expr {[llength $delays] / 4}]]
 
 # Remove the tree buffers that the moves left without a load
 set removed 1

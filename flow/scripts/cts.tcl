@@ -17,6 +17,9 @@ check_constraints $report_dir/cts_check_setup.rpt
 
 # Build the trees
 source flow/dlt/clock.tcl
+
+# Reorder the scan chains by leaf, so that hops share a clock net before hold repair
+source flow/scripts/scan_reorder.tcl
 write_stage 4_1_tree
 
 # Read the constraints again, so that port budgets count from the built tree
