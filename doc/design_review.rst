@@ -313,3 +313,122 @@ scan hops between gated and ungated flops, and the frozen tree of the ECO revisi
        spread, with the common trunk removed by sign-off's reconvergence pessimism removal.
      - None (a figure of the plan).
      - Fixed in the specification.
+
+Clock plan of release 1.2
+-------------------------
+
+Release 1.2 gates each macro's clock, restates the leaf and balancing rules and reorders the
+scan chains after the tree (*Deneb-DLT specification*, section Clocking). The changed plan was
+reviewed with only the requirements and the specification as input. The cases worked were a
+macro's enable path at SS and its input hold at FF, the first access after reset and the reset
+walk, shift mode with the macros behind gates, the leaf gate count and a larger leaf's slew, a
+scan hop between two reordered chain members, and the frozen tree of the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 20 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A 40 ps lead at FF leaves 7 ps for hold at the macro inputs before OCV and an early
+       launching register, so the inputs could be 7 to 14 ps short and the 1,656 macro input
+       pins would need delay cells again.
+     - High
+     - None to the lead, which is measured at FF on the built tree (49.5 ps mean at the tree
+       stage). Hold repair runs at FF with OCV, and the count of hold buffers on macro inputs
+       measures what is left.
+     - Runs cts-20 and groute-8 (hold buffers by endpoint pin), sign-off's hold at FF in run
+       signoff-6.
+     - No hold buffer sits on a macro input after global routing (1,023 hold buffers, run
+       groute-8). Sign-off's hold at FF: see run signoff-6 in runs/signoff.rst.
+   * - D2
+     - The tap buffer drives up to 250 um of wire to the gate, and the lead has no upper bound,
+       so the lead at SS can grow and take setup time from the paths into the macros and from
+       the gate's enable.
+     - Medium
+     - None. The lead at SS is reported beside the one at FF, and the paths into the macros and
+       the enables are timed at SS with OCV.
+     - Clock report of each tree stage, sign-off's setup at SS in run signoff-6.
+     - Run cts-20 puts the macros 101.7 ps ahead of the registers at SS (49.5 ps at FF). No path
+       into a macro or gate enable is among the worst setup paths at the tree stage.
+   * - D3
+     - The plan said the enable must reach the gate 40 ps earlier than the macro's ``ce_in``,
+       which is the same net, and named internal signals without defining them.
+     - Low
+     - The specification states the requirement as a clock gating setup check at the gate's
+       clock pin and names the enable's sources.
+     - None (wording of the plan).
+     - Fixed in the specification.
+   * - D4
+     - The port register rule read as if a gated flush or hint output register could be moved
+       to a tree net or given a buffer, which would take it off its gate.
+     - Medium
+     - The specification states that only ungated port registers are moved or buffered, and
+       that a gated one's gate copy moves. The tree stage already does so, and its last step
+       stops the stage if any gated register is not behind a copy of its own gate.
+     - That final check of the tree stage, equivalence in sign-off.
+     - Fixed in the specification. The check passes in the tree stage of run signoff-6.
+   * - D5
+     - The plan did not say that chain ends are ungated and never a synchronizer's first stage.
+     - Medium
+     - The specification states both. Stitching picks such ends, the reorder keeps them, and
+       the floorplan check's rules ``chain_ends`` and ``chains`` check them.
+     - ``make floorplan-check`` on the placed block (CI) and on the final block in
+       ``make signoff``.
+     - Fixed in the specification. ``chain_ends`` passes with 32 of 32 ends on the ungated tree
+       in CI at commit 649b6e0.
+   * - D6
+     - The macros are clocked in shift and capture with enables from shifting flops, so a scan
+       test leaves random contents in the tables.
+     - Medium
+     - The specification states that a core reset must follow any scan test, so that the reset
+       walk clears the tables. Holding the macros still during shift would change the design
+       and was not taken in this release.
+     - None (a rule of use). The same holds for release 1.1.
+     - Stands as a rule of use.
+   * - D7
+     - The plan said no macro is clocked until the walk starts, but before the first edge under
+       reset the enables are unknown.
+     - Low
+     - The specification says so and why it is harmless.
+     - The four-state run on the synthesized and final netlists.
+     - Passes on the synthesized netlist of commit 649b6e0 and in run signoff-6.
+   * - D8
+     - The case for 16 registers a leaf gave only the benefit of 32 and no slew rule.
+     - Low
+     - The specification gives the slew rule that sizes leaf drivers before balancing, and the
+       measured gain of 32 registers a leaf (2% of clock power, 161 fewer gates) against its
+       wider spread (78.1 against 72.9 ps at the tree stage, run cts-19).
+     - Run cts-19.
+     - Fixed in the specification.
+   * - D9
+     - The depth-first order fixes each hop's direction, so a hop from an early leaf into a late
+       sibling can still need a hold buffer. 18 / 0.53 gives 34 ps, not 35 ps.
+     - Low
+     - None to the order in this release. The hold buffers left on scan inputs measure it. The
+       specification states that 35 ps is the rounded quotient. The target stands, and the
+       block misses both values.
+     - Runs cts-20 and groute-8 (hold buffers on scan inputs).
+     - 452 of the 1,023 hold buffers after global routing sit on scan inputs (run groute-8),
+       against 1,849 of 2,281 in release 1.1.
+   * - D10
+     - The freeze sentence did not name the macro gates, their tap buffers or the delay buffers,
+       and the ECO needs the base's reordered chain list.
+     - Low
+     - None needed. Sign-off's ``[frozen]`` check keeps the whole clock tree of the base, every
+       clock cell included, and the ECO changes no scan connection.
+     - The ``frozen`` check of ``dlt_eco`` in run signoff-6.
+     - See run signoff-6 in runs/signoff.rst.
+   * - D11
+     - A bank operation reads all three macros, so a dirty macro should be enabled on at least
+       a quarter of the cycles, and the plan did not name the workload.
+     - Low
+     - The specification names the workload run and notes that a forwarding read skips the
+       macros.
+     - None (figures of run signoff-5).
+     - Fixed in the specification.

@@ -468,7 +468,10 @@ tree's structure and its targets. ``flow/dlt/clock.tcl`` builds it, and
        clock power by 2%, and a gate at the root of its own subtree for the nine gates of 200
        registers or more lowered it by 15% but spread the registers over 112 ps (runs cts-19
        and cts-21, estimates on the placed block with every gate enabled a fifth of the
-       time).
+       time). Before the leaves are balanced, every clock buffer and gate whose sinks see more
+       than 50 ps of slew at SS on estimated wires is sized up, 20 ps inside the flow's 70 ps
+       limit at SS, which keeps TT below sign-off's 60 ps. A leaf's slew therefore limits its
+       size ahead of its arrival.
    * - Balancing
      - A leaf more than 8 ps from the register mean at SS moves to the tree net whose arrival
        brings it nearest the mean, within 40 um of one of that net's loads and 30 um of its
@@ -496,9 +499,9 @@ The skew target follows from the hold budget of a direct connection between two 
 a scan hop. At FF a scan flop's clock-to-output is 31 ps, its scan input needs up to 5 ps of
 hold, and the hold uncertainty is 8 ps, so such a connection absorbs 18 ps of capture clock
 arriving late before it needs a delay cell. The tree's delays at FF are about 0.53 of those at
-SS, so the target is 35 ps of register skew at SS (18 ps at FF), taken as the spread of the
-registers' late arrivals at SS with OCV. The target measures the tree and leaves OCV out of the
-hop's budget. A hop between flops whose clock paths part high in the tree also loses 5% of the
+SS, so the target is 35 ps of register skew at SS (18 ps at FF). The quotient is 34 ps, rounded
+to 35 ps. The skew is taken as the spread of the registers' late arrivals at SS with OCV.
+The target measures the tree and leaves OCV out of the hop's budget. A hop between flops whose clock paths part high in the tree also loses 5% of the
 insertion below the parting point on each side, and hold repair with OCV buffers those hops.
 The chains are stitched by location at placement, before the tree regroups the registers into
 leaves by gate, so in release 1.1 only 62% of the hops shared a leaf and 1,849 of the 2,281 hold
@@ -525,24 +528,32 @@ budget below does not count.
 
 Each macro takes its Liberty clock energy (2.69 pJ a cycle) on every edge at its clock pin,
 whatever its chip enable, so in release 1.1 the twelve macros drew 32.3 mW on idle cycles as
-much as on accesses. The workload enables a tag macro on 36% of the cycles and a dirty macro on
-22 to 24%. ``dlt_sram`` therefore clocks its macro through a ``dlt_clock_gate`` whose enable is
+much as on accesses. In the workload run of sign-off (run signoff-5), ``ce_in`` was high on 36%
+of the cycles at a tag macro and on 22 to 24% at a dirty macro. A read that forwards the previous
+result skips the macros, which is why a dirty macro is enabled less often than a bank takes an
+operation. ``dlt_sram`` therefore clocks its macro through a ``dlt_clock_gate`` whose enable is
 the macro's chip enable (``ce``) and whose test enable is ``scan_en``. Without ``ce_in`` the
 macro neither reads nor writes and its output holds, so stopping its clock changes no function.
-The enable is computed from registers in the cycle before the edge (``pick_event``,
-``head_forward`` and the slot's registered enables), and the gate's clock arrives 40 ps or more
-ahead of the registers, so at SS the enable must reach the gate about that much earlier than it
-reaches the macro's ``ce_in``. During reset the slot's enables and the event queue's valid are
-held low, so no macro is clocked until the reset walk starts, and the walk's writes enable their
-own clocks. In shift mode the gates are open and the macros are clocked on every shift cycle, as
-in release 1.1. The gate's own delay is about 30 ps at FF, so it is placed beside the pin and fed
+The enable is decoded in the bank from registers of the cycle before the edge: the event
+queue's valid, the registered forwarding flag and the slot's registered enables. The gate checks
+it at its own clock pin, which leads the registers by the macro lead plus the gate's delay, so
+the flow and sign-off time it as a clock gating setup check against that earlier edge. From the
+first clock edge under reset the slot's enables and the queue's valid are low, so no macro is
+clocked after that edge until the reset walk starts, and the walk's writes enable their own
+clocks. Before that edge the enables are unknown, which harms nothing, because the walk writes
+every set. In shift mode the gates are open and the macros are clocked on every shift and
+capture cycle with enables from shifting flops, as in release 1.1, so a scan test overwrites
+the tables. A core reset must follow any scan test, so that the reset walk clears them. The gate's own delay is about 30 ps at FF, so it is placed beside the pin and fed
 by a buffer at the tap, and the taps are searched over 250 um.
 
 Port registers must stay within 50 ps of the register mean at every corner, which a tree within
 the skew target meets by itself. The tree stage still moves a port register that ends up more
 than 30 ps from the mean to a nearby tree net, and gives those that no nearby net brings within
-30 ps a clock buffer of their own. Scan chains start and end on ungated flops, because the chain
-ends are port registers through the scan ports.
+30 ps a clock buffer of their own. Only ungated port registers are moved or buffered. For a gated
+one the gate's copy moves instead, because the register must stay behind its gate. Scan chains
+start and end on ungated flops, because the chain ends are port registers through the scan
+ports, and no chain ends on a synchronizer's first stage. The reorder keeps both ends, and the
+floorplan check's chain rules check them on every block.
 
 Port flops sit at their edges. The event input flops and the flush output flops therefore already
 meet the ECO's 500 ps budgets in the base, and the ECO need not move them. The ECO revision keeps

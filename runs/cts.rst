@@ -438,3 +438,90 @@ early (launch 359.4 ps, capture 304.8 ps with OCV), so global routing now repair
      - 1,283 / 70 (final block)
      - 381 / 849
      - 458 / 849
+
+Release 1.2: trials of the tree stage
+-------------------------------------
+
+The RTL of release 1.2 clocks each macro through a gate enabled by its chip enable, so the block
+was synthesized and placed again (runs synth-5 and place-7, setup +31.4 ps at placement). The
+trials below ran the tree stage on that placed block with ``THREADS=4`` (the tree stage gave the
+same figures at 4 and 8 threads). Clock power here is an estimate on the placed block at SS, with
+every clock gate's enable taken high a fifth of the time (close to the workload's 15 to 20% on
+the large gates). It compares trials only. Sign-off's figure at TT is in runs/signoff.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Register skew at SS (ps)
+     - Clock power estimate (mW)
+     - Result
+   * - cts-19
+     - Release 1.1's tree script on the new placement, with at most 16 and at most 32
+       registers a leaf
+     - 72.9 and 78.1
+     - 4.55 and 4.44
+     - 32 registers a leaf left 685 of 846 leaf gates, because neighboring gates' registers
+       interleave, and saved 2% of clock power for a wider spread. The leaf limit stays at 16.
+       The earliest leaves were up to 45 ps ahead of the mean with one delay buffer.
+   * - cts-20
+     - Leaf moves within 30 um of the new net's driver, a second round of delay buffers on
+       still-early leaves, the macro gate beside its pin fed by a tap buffer with taps
+       searched over 250 um, scan chains reordered by leaf
+     - 71.9
+     - 4.72
+     - Kept. The spread was set by one register left by the tree builder on a net that drives
+       leaves (``g_bank[0].u_bank.wd_we_tag``, 48 ps ahead of the mean). Macro lead 49.5 ps at
+       FF and 101.7 ps at SS. Also run as a stage in build/dlt with global routing (groute-8).
+   * - cts-21
+     - A gate of 200 registers or more (the banks' ``rd_q`` and ``wd_q`` gates and the status
+       snapshot gate, 3,761 registers) keeps its own subtree, gated at its root and fed from
+       the tap that puts its registers on the mean
+     - 111.7
+     - 4.00
+     - Dropped. After the tap feed the subtrees' means were within 20 ps of the register mean,
+       but their registers reached 448 ps against a mean of 388 ps, because the leaves inside a
+       subtree are not balanced. It saved 15% of clock power.
+   * - cts-22
+     - Macro gate at the tap, driving the wire to the pin
+     - n/a
+     - n/a
+     - Dropped. The wire behind the gate made the lead at FF range from -38.8 to +45.8 ps.
+   * - cts-23
+     - Macro gate beside its pin, its clock pin a load of the tap net
+     - n/a
+     - n/a
+     - Dropped. Several macro wires on one tap net slowed each other, and the three rounds of
+       correction oscillated, ending with leads of 8.2 to 67.7 ps at FF.
+   * - cts-24
+     - cts-20 with a leaf buffer for ungated registers left on nets that drive leaves
+     - 41.9
+     - not estimated
+     - Kept (commit 649b6e0). One register on one net moved, the spread fell from 71.9 to
+       41.9 ps, below release 1.1's 43.6 ps.
+
+.. code-block:: text
+
+   Clock: after the port registers, 7815 registers at SS from 350.2 to 392.1 ps (1% 352.8, 99% 389.6), mean 369.4, spread 41.9 ps
+   Scan reorder: all             8188  5070/729/1224/1165       7131/536/315/206
+   [INFO RSZ-0032] Inserted 597 hold buffers.
+   Clock clk at fast: 12 SRAM clocks, mean 151.1 ps, 49.5 ps ahead of the registers
+
+The first two lines are cts-24 and cts-20. The scan reorder line counts the hops that share a
+leaf net, and those whose clocks part one, two, and three or more levels above it, before and
+after the reorder. Run groute-8 (global routing of cts-20 with its repair) added 388 and 38 hold
+buffers to the 597 of the tree stage, 1,023 in all, of which 452 sit on scan inputs and none on
+macro inputs. On global-route parasitics the registers of groute-8 spread from 327.5 ps (the
+register of cts-20 above) to 408.7 ps at SS, the latest on a bank 1 ``rd_q`` leaf gate 44 um
+from its net's BUFx24 driver, with 66 ps of slew at the gate's input on estimated wires. Its
+setup WNS after repair was +24.1 ps at SS, hold +15.0 ps at FF.
+
+The scan reorder was first judged on release 1.1's tree (its ``4_1_tree`` database, then the
+rest of the tree stage): hold buffers at the tree stage fell from 1,228 to 446, those on scan
+inputs from 949 to 155, and the scan hop length from 36,984 to 29,078 um. The shift simulation
+passes on the reordered netlist. It also passes with the old chain list, because it reads only
+each chain's length, so the order is checked by the reorder itself, which traces the chains in
+the database against the list before and after, and stops on a named flop that is missing,
+repeated or out of place (seen on a list with one flop named twice, built by
+``tests/cases/scan_reorder_repeated_flop.tcl``).

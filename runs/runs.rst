@@ -569,6 +569,66 @@ gives, and the buffers and delay cells are counted in the final netlist.
      - 62.7
      - 5,917
      - runs/route.rst
+   * - synth-5, place-7
+     - RTL of 649b6e0
+     - Synthesis, floorplan and placement with the macro clock gates, in build/dlt
+     - +31.4 (place)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - n/a
+     - not counted
+     - runs/cts.rst
+   * - cts-19
+     - tree script of c7921f9 with the macro gates
+     - Tree alone on place-7, at most 16 and 32 registers a leaf
+     - not timed
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not kept
+     - 72.9 and 78.1
+     - not counted
+     - runs/cts.rst
+   * - cts-20, groute-8
+     - 649b6e0 without the leaf buffer for lone registers
+     - Tree stage with the scan reorder, then global route and repair, in build/dlt
+     - +24.1 (groute)
+     - 0
+     - +15.0 (FF, groute)
+     - 0
+     - n/a
+     - not kept
+     - 71.9
+     - not counted
+     - runs/cts.rst
+   * - cts-21 to cts-23
+     - trials on cts-20
+     - Tree alone: subtrees for large gates, macro gate at the tap, macro gate on the tap net
+     - not timed
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not kept
+     - 111.7 (cts-21)
+     - not counted
+     - runs/cts.rst
+   * - cts-24
+     - 649b6e0
+     - Tree alone with the leaf buffer for lone registers
+     - not timed
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not kept
+     - 41.9
+     - not counted
+     - runs/cts.rst
 
 Sign-off runs on the sources and the placed database:
 

@@ -3,35 +3,35 @@ dlt,bench_cycles,52323
 dlt,bench_eviction_latency_cycles,7
 dlt,bench_peak_events_per_kcycle,2000
 dlt,bench_sustained_events_per_kcycle,1774
-dlt,cell_area_um2,6509.39
+dlt,cell_area_um2,6470.28
 dlt,core_area_um2,44957.4
 dlt,die_area_um2,47765.5
 dlt,excepted_endpoints,1132
 dlt,exceptions,22
-dlt,hold_slack_ns,0.007869
+dlt,hold_slack_ns,0.00401
 dlt,max_delays_ns,1
 dlt,period_ns,1
-dlt,power_mw,104.466
-dlt,setup_slack_ns,0.047154
-dlt,synth_cells,37118
-dlt,timed_endpoints,38174
-dlt,wire_length_um,434703
+dlt,power_mw,80.4553
+dlt,setup_slack_ns,0.005222
+dlt,synth_cells,37853
+dlt,timed_endpoints,38168
+dlt,wire_length_um,426688
 dlt_eco,bench_cycles,52323
 dlt_eco,bench_eviction_latency_cycles,7
 dlt_eco,bench_peak_events_per_kcycle,2000
 dlt_eco,bench_sustained_events_per_kcycle,1774
-dlt_eco,cell_area_um2,6509.39
+dlt_eco,cell_area_um2,6470.28
 dlt_eco,core_area_um2,44957.4
 dlt_eco,die_area_um2,47765.5
 dlt_eco,eco_cells_changed,0
 dlt_eco,eco_cells_changed_pct,0
 dlt_eco,excepted_endpoints,1132
 dlt_eco,exceptions,22
-dlt_eco,hold_slack_ns,0.007869
+dlt_eco,hold_slack_ns,0.00401
 dlt_eco,max_delays_ns,1
 dlt_eco,period_ns,1
-dlt_eco,power_mw,104.466
-dlt_eco,setup_slack_ns,0.047154
-dlt_eco,synth_cells,37118
-dlt_eco,timed_endpoints,38174
-dlt_eco,wire_length_um,435418
+dlt_eco,power_mw,80.4554
+dlt_eco,setup_slack_ns,0.005222
+dlt_eco,synth_cells,37853
+dlt_eco,timed_endpoints,38168
+dlt_eco,wire_length_um,427370

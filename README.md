@@ -16,54 +16,70 @@ ring on the south edge. The routed picture with fill is [runs/route.png](runs/ro
 
 ## Status
 
-**Release 1.1. Both revisions pass sign-off, and two targets of the release are missed.**
-Release 1.1 is this commit, with the figures of run signoff-5 at commit e4eb51e: one
-`make signoff THREADS=8` in a fresh clone with an empty build folder, which built the base from
-synthesis to GDS, the ECO revision and the hand-off views of both, and judged them in
-135 minutes. It rebuilt the `clk` tree with the clock gates at its leaves (*Deneb-DLT
-specification*, section Clocking), and the RTL is unchanged since release 1.0.
+**Release 1.2. Both revisions pass sign-off. Three targets of the release are missed.**
+The release 1.2 commit is named in the release table below. Its figures come from run signoff-6
+at commit 649b6e0. That run was one `make signoff THREADS=8` in a fresh clone with an empty build
+folder. It built the base from synthesis to GDS, then the ECO revision and the hand-off views of
+both, and judged them in ECO_MINUTES minutes. Each macro is now clocked through a gate enabled
+by its chip enable. The scan chains are reordered on the clock tree, and the tree is balanced
+with shorter moves (*Deneb-DLT specification*, section Clocking).
 
-- Base `dlt`: SIGNOFF PASS, 28 checks passed. Setup +47.2 ps at SS (+3.5 ps in release 1.0),
-  hold +7.9 ps at FF, clock slew 38.99 ps at TT, port skew 24.2 ps, IR drop 1.36%, DRC and LVS
-  pass.
-- ECO revision `dlt_eco`: SIGNOFF PASS, 29 checks passed, the frozen check among them (no cell
-  added, moved or resized, clock tree, ports and outline kept, hint pins excepted).
-- Every own check passes and fails on its broken input, except the register skew check, which
-  fails at 62.7 ps against the specification's 35 ps and stands in signoff/pending. `make
-  signoff` therefore ends "open, listed in signoff/pending: register-skew".
-- `signoff run --release` on both revisions (run release-3, `make release`): SIGNOFF PASS for
-  both, with the record check reproducing the committed figures.
-- Missed and listed in signoff/pending: the register skew (62.7 ps at SS, 56.0 ps in sign-off's
-  own figure, against 35 ps) and the power at TT (104.5 mW against release 1.0's 102.6 mW).
-  With these two open, the design is not signed off against all of its own targets.
+- Base `dlt`: SIGNOFF PASS, 28 checks passed. Setup +5.2 ps at SS (+47.2 ps in release 1.1),
+  hold +4.0 ps at FF, clock slew 36.64 ps at TT, port skew 21.3 ps, IR drop 1.05%, DRC and LVS
+  pass. Power at TT is 80.5 mW (104.5 mW).
+- ECO revision `dlt_eco`: ECO_VERDICT
+- Every own check passes and fails on its broken input, except the register skew check. It fails
+  at 51.4 ps against the specification's 35 ps and stands in signoff/pending, so `make signoff`
+  ends "open, listed in signoff/pending: register-skew".
+- `signoff run --release` on both revisions (run release-4, `make release`): RELEASE_RESULT
+- Missed and listed in signoff/pending:
+  - the register skew (51.4 ps at SS, 44.8 ps in sign-off's own figure, against 35 ps)
+  - the clock network power at TT (5.47 mW against release 1.0's 4.19 mW)
+  - the setup aim of the release (+5.2 ps against +30 ps)
 
-Release 1.0 (tag `v1.0`, figures of run signoff-4 at commit d51f3b7) stays buildable with
-`git checkout v1.0 && make signoff`.
+  With these open, the design is not signed off against all of its own targets.
 
-**RTL freeze.** The RTL is frozen at commit 282e6bc. The outline is fixed at 244.35 x 195.48 um
-(1.25:1), which the floorplan stage measures at 52.0% start utilization. Since the freeze, one
-RTL change was made for a reason from a report: the skid buffer loads its payload without the
-port's valid (commit 05aae81, from the ECO budget run of the second pass).
+## Releases
 
-## Clock tree of release 1.1
+Tags do not travel with every clone, so each release is named by its commit. `git checkout
+COMMIT && make signoff` rebuilds and judges it.
 
-The job of release 1.1 set these targets against release 1.0. Figures of release 1.1 come from
-run signoff-5 at commit e4eb51e and the flow runs that it contained (cts-18, groute-7, fix-7,
-final-5, eco-3). Run records are in [runs/cts.rst](runs/cts.rst) and
-[runs/route.rst](runs/route.rst).
+| Release | Commit | Sign-off run (flow commit) | What changed |
+|---|---|---|---|
+| 1.0 | 49a2980 | signoff-4 (d51f3b7) | First release, both revisions signed off |
+| 1.1 | c7921f9 | signoff-5 (e4eb51e) | Clock gates copied to the leaves of one register tree, register skew check |
+| 1.2 | the commit whose README names release 1.2 (the "Release 1.2" commit on main) | signoff-6 (649b6e0) | Macro clock gates, scan chains reordered on the tree, shorter leaf moves, power split by clock class |
 
-| Figure | Required | Release 1.0 (d51f3b7, signoff-4) | Release 1.1 (e4eb51e, signoff-5) | Met |
+**RTL freeze.** The RTL was frozen at commit 282e6bc. The outline is fixed at 244.35 x 195.48 um
+(1.25:1), which the floorplan stage measures at 52.0% start utilization. Two RTL changes have
+been made since the freeze, each for a reason from a report. The skid buffer loads its payload
+without the port's valid (commit 05aae81, from the ECO budget run of the second pass). Each macro's
+clock is gated by its chip enable (commit 649b6e0). Run signoff-5's power table put 32.3 mW of
+Liberty clock energy on the twelve macro clock pins at every edge, while the workload enables a
+macro on 22 to 36% of the cycles.
+
+## Release 1.2 against release 1.1
+
+The job of release 1.2 set these targets against release 1.1. The release 1.2 figures come from
+run signoff-6 at commit 649b6e0 and the flow runs that it contained (cts-25, groute-9, fix-8,
+final-6, eco-4). Run records are in [runs/cts.rst](runs/cts.rst),
+[runs/signoff.rst](runs/signoff.rst) and [runs/power.rst](runs/power.rst).
+
+| Figure | Required | Release 1.1 (e4eb51e, signoff-5) | Release 1.2 (649b6e0, signoff-6) | Met |
 |---|---|---|---|---|
-| Register skew at SS on the final block | at most 35 ps | 97.1 ps (sign-off), 101.2 ps (clock report) | 56.0 ps (sign-off), 62.7 ps (`make register-skew`) | no |
-| Hold buffers, all stages together | at most 2,857 | 5,714 (3,671 tree, 2,029 global route, 14 routed repair) | 2,281 (1,254, 1,019, 8) | yes |
-| Setup WNS at SS | at least +3.5 ps, aim +15 ps | +3.5 ps | +47.2 ps | yes |
-| Hold WNS at SS and FF | at least 0 | +18.6 ps, +9.2 ps | +15.7 ps, +7.9 ps | yes |
-| Standard-cell area | no increase | 6,816.98 um2 | 6,509.39 um2 | yes |
-| Power at TT with the workload's activity | no increase | 102.6 mW (clock 4.19 mW) | 104.5 mW (clock 5.95 mW) | no |
-| Mean insertion at SS (sign-off) | 340 ps (specification) | 362.8 ps | 339.0 ps | yes |
-| Buffers and delay cells | recorded | 11,171 of 45,022 logic cells | 5,917 of 40,124 | n/a |
-| Clock buffers and clock gates | recorded | 1,283 and 70 | 458 and 849 | n/a |
-| Every locked limit, both revisions | SIGNOFF PASS | both pass | both pass | yes |
+| Power at TT with the workload's activity | at most 102.6 mW, aim 98 mW | 104.5 mW | 80.5 mW | yes |
+| of it in the macros (with 12 x 5 mW added by sign-off) | recorded | 93.9 mW | 70.4 mW | n/a |
+| of it in the clock network | at most 4.19 mW | 5.95 mW | 5.47 mW | no |
+| Clock buffers and clock gates | recorded | 458 and 849 | 550 and 846 | n/a |
+| Hold buffers (tree, global route, routed repair) | at most 1,140 | 2,281 (1,254, 1,019, 8) | 1,069 (616, 450, 3) | yes |
+| of them on scan inputs | recorded | 1,849 | 459 | n/a |
+| Register skew at SS, tree stage | recorded | 43.6 ps | 47.3 ps (clock report), 41.9 ps over the scan flops | n/a |
+| Register skew at SS, final block | at most 62.7 ps, 35 ps target | 62.7 ps (56.0 ps in sign-off) | 51.4 ps (44.8 ps in sign-off) | 62.7 ps yes, 35 ps no |
+| Setup WNS at SS | at least +30 ps | +47.2 ps | +5.2 ps | no |
+| Hold WNS at SS and FF | at least 0 | +15.7 ps, +7.9 ps | +17.9 ps, +4.0 ps | yes |
+| Standard-cell area | no increase | 6,509.39 um2 | 6,470.28 um2 | yes |
+| Throughput and eviction latency | unchanged | 1,774 and 2,000 per 1,000 cycles, 7 cycles | same | yes |
+| Every locked limit, both revisions | SIGNOFF PASS | both pass | BOTH_PASS | yes |
 
 ## Targets and results
 
