@@ -65,3 +65,57 @@ by the clock slew repair. The leaf gates take 18%. Of the macros' 33.9 mW, 32.3 
 Liberty energy on their clock pins, paid on every edge whatever the chip enable, which the
 macro clock gates of release 1.2 address. An ungated register draws about 1.4 uW against 0.2 uW
 for a gated one.
+
+Release 1.2
+-----------
+
+The final block of run signoff-6 (commit 649b6e0), split by ``make power-split`` in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Power (mW)
+     - Release 1.1 (mW)
+   * - Trunk buffer and tree buffers, levels 1 to 5
+     - 32
+     - 0.461
+     - 0.630
+   * - Tree buffers, level 6 (21 ``BUFx24``, 29 ``BUFx16f``, 78 ``BUFx12``, 2 ``BUFx4``)
+     - 130
+     - 2.212
+     - 2.733
+   * - Delay buffers ahead of early leaves (``BUFx4``)
+     - 198
+     - 0.617
+     - 0.225
+   * - Leaf buffers
+     - 113
+     - 0.840
+     - 0.854
+   * - Leaf gates
+     - 832
+     - 1.060
+     - 1.082
+   * - Macro clock cells (12 feed buffers and 12 macro clock gates)
+     - 24
+     - 0.246
+     - 0.399
+   * - ``ring_clk`` tree
+     - 67
+     - 0.030
+     - 0.029
+   * - All clock cells (sign-off's clock figure)
+     - 1,396
+     - 5.466
+     - 5.953
+   * - Macros (Liberty, without the 5 mW that sign-off adds to each)
+     - 12
+     - 10.410
+     - 33.908
+
+The macro clock gates took 23.5 mW off the macros. The clock network fell by 0.49 mW, because
+fewer level 6 buffers were sized up to ``BUFx24`` and the macro gates stop their pins' wires on
+idle cycles, but the second round of delay buffers added 0.39 mW. The tree above the leaves still
+takes 3.29 mW on every cycle.

@@ -353,3 +353,21 @@ under release 1.0's 101.2 ps and still over the 35 ps target, and it stands in s
    * - Clock buffers and clock gates
      - 1,283 and 70
      - 458 and 849
+
+Release 1.2
+-----------
+
+Run signoff-6 (commit 649b6e0) routed the block with the macro clock gates and the reordered scan
+chains. Global routing (groute-9) repaired setup to +15.1 ps at SS with 450 hold buffers and no
+overflow. Detailed routing (route-7) left +8.5 ps at SS, with hold -0.5 ps at SS and -0.1 ps at
+FF on extracted wires, and the routed repair (fix-8) closed at +5.2 ps setup and +10.3 ps hold at
+FF with 3 hold buffers. The spread of the register clocks grew from 41.9 ps at the tree stage to
+51.4 ps on the routed block. A routed repair with a 35 ps setup margin on route-7's database
+(run fix-9) reached +36.2 ps, which runs/signoff.rst records.
+
+.. code-block:: text
+
+   Timing at groute: WNS 15.1 ps, TNS 0.0 ps, register to register 15.1 ps
+   Timing at route, slow corner: setup WNS 8.5 ps, hold WNS -0.5 ps
+   Timing at fix, slow corner: setup WNS 5.2 ps, hold WNS 27.0 ps
+   Timing at fix, fast corner: setup WNS 292.2 ps, hold WNS 10.3 ps

@@ -11,6 +11,8 @@ The fourth pass (synth-3 to final-4) is the flow part of run signoff-4, one ``ma
 fresh clone with an empty build folder, and the fifth pass (synth-4 to final-5) that of run
 signoff-5. Runs cts-15 to cts-17 and groute-5 and groute-6 ran the tree and global routing stages
 of release 1.1 on the fourth pass's placed block.
+Runs synth-5 to cts-24 and groute-8 ran in build/dlt on the RTL of release 1.2 before its
+sign-off run, and the sixth pass (synth-6 to final-6) is the flow part of run signoff-6.
 Register skew is the spread of the register clock arrivals at SS that the stage's clock report
 gives, and the buffers and delay cells are counted in the final netlist.
 
@@ -629,6 +631,54 @@ gives, and the buffers and delay cells are counted in the final netlist.
      - 41.9
      - not counted
      - runs/cts.rst
+   * - synth-6 to groute-9
+     - 649b6e0
+     - Sixth pass, the flow part of signoff-6: synthesis to global route (cts-25 reproduced cts-24's tree, 616 hold buffers)
+     - +15.1 (groute)
+     - 0
+     - +15.0 (FF, groute)
+     - 0
+     - n/a
+     - not kept
+     - 47.3 (cts-25)
+     - not counted
+     - runs/signoff.rst
+   * - route-7, fix-8
+     - 649b6e0
+     - Detailed route and fill, routed repair with a 5 ps setup margin
+     - +5.2 (extracted)
+     - 0
+     - +10.3 (FF, extracted)
+     - n/a
+     - 0
+     - not kept
+     - not measured
+     - not counted
+     - runs/signoff.rst
+   * - final-6
+     - 649b6e0
+     - Netlist, GDS, extraction
+     - +5.2
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 6,470 (sign-off's cell area)
+     - 51.4
+     - 4,753
+     - runs/signoff.rst
+   * - fix-9
+     - route_fix.tcl of 649b6e0 with a 35 ps setup margin
+     - Routed repair trial on route-7's database, outside the build folder, THREADS=4
+     - +36.2 (extracted)
+     - 0
+     - +9.1 (FF, extracted)
+     - n/a
+     - not measured
+     - not kept
+     - not measured
+     - not counted
+     - runs/signoff.rst
 
 Sign-off runs on the sources and the placed database:
 
@@ -711,3 +761,11 @@ Sign-off runs on the sources and the placed database:
      - ``make release`` on the blocks of signoff-5
      - Both SIGNOFF PASS: base 29 checks passed, ECO revision 30; the record check reproduced the
        committed figures of both (19 and 21 items). 24 minutes. Record in runs/signoff.rst
+   * - signoff-6
+     - 649b6e0
+     - ``make signoff THREADS=8`` in a fresh clone with an empty build folder (synth-6 to final-6, eco-4)
+     - Both SIGNOFF PASS: base 28 checks passed, ECO revision 29 (frozen among them). Setup +5.2 ps at SS, hold +4.0 ps at FF, power 80.5 mW at TT. 118 minutes, exit status 0, open: register-skew. Record in runs/signoff.rst
+   * - release-4
+     - c615fae (flow inputs of 649b6e0)
+     - ``make release THREADS=8`` on the blocks of signoff-6
+     - Both SIGNOFF PASS: base 29 checks passed, ECO revision 30; the record check reproduced the committed figures of both. Record in runs/signoff.rst

@@ -713,3 +713,140 @@ project's own. 24 minutes, exit status 0:
 
 Both revisions pass the release bars, and the record check reproduced every committed figure of
 both (setup +47.2 ps, hold +7.9 ps, power 104.47 mW, 0 ECO cells changed among them).
+
+Run signoff-6
+-------------
+
+``make signoff THREADS=8`` at commit 649b6e0 in a fresh clone whose build folder was an empty
+directory, with an empty home directory and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` set.
+It built the base from synthesis to GDS with the macro clock gates and the reordered scan chains
+(runs synth-6, place-8, cts-25, groute-9, route-7, fix-8 and final-6), wrote the hand-off views
+of both revisions, built the ECO revision (run eco-4), ran ``signoff run signoff/dlt.toml
+--record``, the own checks on the base with the power split, ``signoff run signoff/dlt_eco.toml
+--record`` and the ECO's own checks. It took 118 minutes and ended ``make signoff: open, listed in
+signoff/pending: register-skew`` with exit status 0. The base run's own lines:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  crossings    6 of 6 items passed, 80 s
+   PASS  bench        16 of 16 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 87 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  rtl          6 of 6 items passed, 188 s
+   PASS  grid         7 of 7 items passed, 260 s
+   PASS  lvs          7 of 7 items passed, 284 s
+   PASS  placement    4 of 4 items passed, 338 s
+   PASS  macros       7 of 7 items passed, 377 s
+   PASS  power        4 of 4 items passed, 429 s
+   PASS  gatesim      24 of 24 items passed, 434 s
+   PASS  parasitics   3 of 3 items passed, 489 s
+   PASS  electrical   13 of 13 items passed, 489 s
+   PASS  corners      11 of 11 items passed, 490 s
+   PASS  slack        36 of 36 items passed, 490 s
+   PASS  mutants      2 of 2 items passed, 628 s
+   PASS  drc          3 of 3 items passed, 662 s
+   PASS  ir           2 of 2 items passed, 681 s
+   PASS  constrained  19 of 19 items passed, 747 s
+   PASS  clocks       16 of 16 items passed, 747 s
+   PASS  exceptions   3 of 3 items passed, 747 s
+   PASS  sdc          21 of 21 items passed, 748 s
+   PASS  routing      5 of 5 items passed, 810 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dlt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO revision's run passed the same checks and the frozen check (5 of 5, with the 30 hint pins
+excepted) and ended ``SIGNOFF PASS dlt_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record``. Its goals held ``cells_added + cells_moved`` at 0, 0% of the 39,679 placed cells
+against 3%, with 30 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - signoff-5 (final-5)
+     - signoff-6 (final-6)
+   * - Setup at SS
+     - +47.2 ps
+     - +5.2 ps
+   * - Hold at SS and FF
+     - +15.7 ps and +7.9 ps
+     - +17.9 ps and +4.0 ps
+   * - Clock slew at TT
+     - 38.99 ps, 0 pins over 60
+     - 36.64 ps, 0 pins over 60
+   * - Port skew at SS
+     - 24.2 ps
+     - 21.3 ps
+   * - Register skew at SS
+     - 56.0 ps (62.7 ps in ``make register-skew``)
+     - 44.8 ps (51.4 ps in ``make register-skew``)
+   * - Mean clock arrival at SS
+     - 339.0 ps
+     - 336.2 ps
+   * - Hold buffers (tree, global route, routed repair)
+     - 2,281 (1,254, 1,019, 8), 1,849 on scan inputs
+     - 1,069 (616, 450, 3), 459 on scan inputs, none on macro inputs
+   * - Buffers and delay cells
+     - 5,917
+     - 4,753
+   * - Clock buffers and clock gates
+     - 458 and 849
+     - 550 and 846
+   * - Standard-cell area
+     - 6,509.39 um2
+     - 6,470.28 um2
+   * - Static IR drop, VDD
+     - 1.36%
+     - 1.05%
+   * - DRC markers in rules stock blocks break
+     - 93,955
+     - 93,594
+   * - Power at TT
+     - 104.5 mW
+     - 80.5 mW
+   * - of it in the macros, with 12 x 5 mW added by sign-off
+     - 93.9 mW
+     - 70.4 mW
+   * - of it in the clock network
+     - 5.95 mW
+     - 5.47 mW
+
+The own checks on the base: the scan shift simulation passes all 16 chains on the reordered list
+(0 mismatches) and fails on the broken copy. The four-state run passes, and the SLVT share is 6.2%
+of instances with fill counted. The floorplan and scan check passes every rule, chain ends
+included. The shift timing run with ``scan_en`` free passes at SS (hold +16.5 ps) and FF (hold
++1.9 ps) and fails on the copy with a gate cut from the tree. The register skew check reads 51.4
+ps against 35 ps and fails, as listed in signoff/pending, and fails as it should on its broken
+copy (389.2 ps against a 150 ps target). The ECO budget check passes (event inputs +93.1 ps and
+flush outputs +196.7 ps at 500 ps) and fails at 900 ps. The power split reproduces sign-off's
+clock figure (runs/power.rst). On the ECO revision the SDC budget, cell budget, clock tree, fixed
+objects and hint pin checks pass and each fails on its broken input.
+
+The macro clock gates took the macros' Liberty power from 33.9 to 10.4 mW. The setup slack fell
+from +47.2 to +5.2 ps. The worst path runs from bank 3's flush FIFO occupancy to bank 1's across
+the core (runs/paths.rst), with the capture clock 62 ps earlier than the launch clock with OCV.
+Global routing left +15.1 ps and the routed repair works to a 5 ps margin. A trial on the same
+routed block with a 35 ps margin (run fix-9, ``THREADS=4``, outside the build folder) resized 13
+cells, 12 of them to a faster Vt, and reached +36.2 ps at SS on extracted wires with hold +9.1 ps
+at FF. It is not in this release. The setup aim of +30 ps and the clock network power are listed
+in signoff/pending with the register skew.
+
+Run release-4
+-------------
+
+``make release`` on the blocks of run signoff-6, in the same clone at commit c615fae, whose flow
+inputs are those of 649b6e0 and whose runs/signoff.csv is the one signoff-6 recorded. 27 minutes,
+exit status 0:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -9,7 +9,7 @@ ring on its own 100 MHz clock, full scan and clock gating.
 
 ![Layout of the base revision](runs/layout.png)
 
-The picture shows the final block of run final-5 with the fill taken out (`make picture`): the
+The picture shows the final block of run final-6 with the fill taken out (`make picture`): the
 twelve macros in two bands with their channels, the keep-out (red) west of the middle, the cells
 (blue), events entering on the west edge, flush and hint ports on the east edge and the register
 ring on the south edge. The routed picture with fill is [runs/route.png](runs/route.png).
@@ -20,18 +20,19 @@ ring on the south edge. The routed picture with fill is [runs/route.png](runs/ro
 The release 1.2 commit is named in the release table below. Its figures come from run signoff-6
 at commit 649b6e0. That run was one `make signoff THREADS=8` in a fresh clone with an empty build
 folder. It built the base from synthesis to GDS, then the ECO revision and the hand-off views of
-both, and judged them in ECO_MINUTES minutes. Each macro is now clocked through a gate enabled
+both, and judged them in 118 minutes. Each macro is now clocked through a gate enabled
 by its chip enable. The scan chains are reordered on the clock tree, and the tree is balanced
 with shorter moves (*Deneb-DLT specification*, section Clocking).
 
 - Base `dlt`: SIGNOFF PASS, 28 checks passed. Setup +5.2 ps at SS (+47.2 ps in release 1.1),
   hold +4.0 ps at FF, clock slew 36.64 ps at TT, port skew 21.3 ps, IR drop 1.05%, DRC and LVS
   pass. Power at TT is 80.5 mW (104.5 mW).
-- ECO revision `dlt_eco`: ECO_VERDICT
+- ECO revision `dlt_eco`: SIGNOFF PASS, 29 checks passed, the frozen check among them (no cell added, moved or resized, clock tree, ports and outline kept, hint pins excepted).
 - Every own check passes and fails on its broken input, except the register skew check. It fails
   at 51.4 ps against the specification's 35 ps and stands in signoff/pending, so `make signoff`
   ends "open, listed in signoff/pending: register-skew".
-- `signoff run --release` on both revisions (run release-4, `make release`): RELEASE_RESULT
+- `signoff run --release` on both revisions (run release-4, `make release`): SIGNOFF PASS for
+  both, with the record check reproducing the committed figures.
 - Missed and listed in signoff/pending:
   - the register skew (51.4 ps at SS, 44.8 ps in sign-off's own figure, against 35 ps)
   - the clock network power at TT (5.47 mW against release 1.0's 4.19 mW)
@@ -79,12 +80,12 @@ final-6, eco-4). Run records are in [runs/cts.rst](runs/cts.rst),
 | Hold WNS at SS and FF | at least 0 | +15.7 ps, +7.9 ps | +17.9 ps, +4.0 ps | yes |
 | Standard-cell area | no increase | 6,509.39 um2 | 6,470.28 um2 | yes |
 | Throughput and eviction latency | unchanged | 1,774 and 2,000 per 1,000 cycles, 7 cycles | same | yes |
-| Every locked limit, both revisions | SIGNOFF PASS | both pass | BOTH_PASS | yes |
+| Every locked limit, both revisions | SIGNOFF PASS | both pass | both pass | yes |
 
 ## Targets and results
 
-Figures come from run signoff-5 at commit e4eb51e and the flow runs it contained (final-5,
-eco-3) unless the row says otherwise, with release 1.0's figure (signoff-4, d51f3b7) in
+Figures come from run signoff-6 at commit 649b6e0 and the flow runs it contained (final-6,
+eco-4) unless the row says otherwise, with release 1.1's figure (signoff-5, e4eb51e) in
 brackets where it changed. Runs are listed in [runs/runs.rst](runs/runs.rst), sign-off runs in
 [runs/signoff.rst](runs/signoff.rst), the ECO in [runs/eco.rst](runs/eco.rst) and the worst
 paths in [runs/paths.rst](runs/paths.rst). Paths through the SRAMs rest on the macro's
@@ -94,69 +95,71 @@ revisions.
 
 | Target | Limit | Base (dlt) | ECO revision (dlt_eco) | Commit, run | Met |
 |---|---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz | +47.2 ps (+3.5 ps) | +47.2 ps | e4eb51e, signoff-5 | yes |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.9 ps at FF (+9.2 ps) | +7.9 ps at FF | e4eb51e, signoff-5 | yes |
-| Event input delay | 400 ps (base), 500 ps (ECO) | met at 400 ps; 135.0 ps spare at 500 ps (make eco-budget) | met at 500 ps, 138.5 ps spare at SS | e4eb51e, signoff-5, eco-3 | yes |
-| Flush output delay | 420 ps (base), 500 ps (ECO) | met at 420 ps; 223.9 ps spare at 500 ps | met at 500 ps, 220.3 ps spare at SS | e4eb51e, signoff-5, eco-3 | yes |
-| Hint output delay | 400 ps | met | met, pins on the north edge | e4eb51e, signoff-5 | yes |
-| Ring ports | 45% of 10 ns | met at 4.5 ns | met at 4.5 ns | e4eb51e, signoff-5 | yes |
-| Clock slew | 60 ps at TT | 38.99 ps, 0 pins over (53.85 ps) | same tree | e4eb51e, signoff-5 | yes |
-| Port registers | within 50 ps of the mean | 24.2 ps at SS (37.9 ps) | same tree | e4eb51e, signoff-5 | yes |
-| Register skew (own target from the hold budget) | 35 ps at SS | 56.0 ps in sign-off, 62.7 ps in `make register-skew` (97.1 ps) | same tree | e4eb51e, signoff-5 | no |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met | e4eb51e, signoff-5 | yes |
-| SLVT share of instances | at most 35% | 6.8% of the final instances, fill counted (7.0%) | same cells, Vt unchanged | e4eb51e, signoff-5 (make vt-share) | yes |
-| Static IR drop per rail | within 3%, 5 mW per macro | 1.36% VDD (9.49 mV), 1.07% VSS, 56 feed points each | same | e4eb51e, signoff-5 | yes |
-| Power at TT with the workload's activity | recorded, and no increase in release 1.1 | 104.5 mW, 93.9 mW of it in the macros (102.6 mW) | same | e4eb51e, signoff-5 | no |
-| Sustained throughput | 1,000 events per 1,000 cycles | 1,774 | same RTL | e4eb51e, signoff-5 (bench) | yes |
-| Peak throughput | 2,000 events per 1,000 cycles | 2,000 | same RTL | e4eb51e, signoff-5 (bench) | yes |
-| Eviction latency without contention | at most 9 cycles | 7 cycles | same RTL | e4eb51e, signoff-5 (bench) | yes |
-| Outline | 1.25:1 at 52% start utilization, fixed at freeze | 244.35 x 195.48 um (47,766 um2), 52.0% | same outline | e4eb51e, signoff-5 (goals) | yes |
-| Keep-out | 25 x 25 um, a third in from the west edge, halfway up, M1 to M3 blocked | (68.95, 85.24) to (93.95, 110.24) um, empty | unchanged | e4eb51e, signoff-5 (make floorplan-check, eco-checks) | yes |
-| Signal layers | M1 to M7 | M2 to M7, nothing above M7 | same | e4eb51e, signoff-5 (routing) | yes |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed (93,955 markers in the rules that stock blocks break); LVS passed by tracing (ASAP7 has no LVS deck) | passed | e4eb51e, signoff-5 | yes |
-| Size | about 50,000 instances, twelve macros | 47,246 instances without fill: 40,124 logic cells (5,917 of them buffers and delay cells), 7,110 taps, 12 macros (52,144) | same | e4eb51e, final-5 | yes |
-| ECO limits | no clock cell changed, at most 3% added or moved, macros, keep-out and other pins fixed | n/a | 0 added, 0 moved, 0 resized, 30 nets rerouted; clock tree of 1,307 clock cells, macros, keep-out and 305 other pins unchanged | e4eb51e, eco-3 and signoff-5 (frozen, eco-checks) | yes |
-| Scan | full scan, chains checked by simulation | 16 chains, ends on ungated flops; the shift simulation passes | same netlist logic | e4eb51e, signoff-5 (make scan-shift) | yes |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz | +5.2 ps (+47.2 ps) | +5.2 ps | 649b6e0, signoff-6 | yes |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.0 ps at FF (+7.9 ps) | +4.0 ps at FF | 649b6e0, signoff-6 | yes |
+| Event input delay | 400 ps (base), 500 ps (ECO) | met at 400 ps; 93.1 ps spare at 500 ps (make eco-budget) | met at 500 ps | 649b6e0, signoff-6, eco-4 | yes |
+| Flush output delay | 420 ps (base), 500 ps (ECO) | met at 420 ps; 196.7 ps spare at 500 ps | met at 500 ps | 649b6e0, signoff-6, eco-4 | yes |
+| Hint output delay | 400 ps | met | met, pins on the north edge | 649b6e0, signoff-6 | yes |
+| Ring ports | 45% of 10 ns | met at 4.5 ns | met at 4.5 ns | 649b6e0, signoff-6 | yes |
+| Clock slew | 60 ps at TT | 36.64 ps, 0 pins over (38.99 ps) | same tree | 649b6e0, signoff-6 | yes |
+| Port registers | within 50 ps of the mean | 21.3 ps at SS (24.2 ps) | same tree | 649b6e0, signoff-6 | yes |
+| Register skew (own target from the hold budget) | 35 ps at SS | 44.8 ps in sign-off, 51.4 ps in `make register-skew` (56.0 and 62.7 ps) | same tree | 649b6e0, signoff-6 | no |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | 649b6e0, signoff-6 | yes |
+| SLVT share of instances | at most 35% | 6.2% of the final instances, fill counted (6.8%) | same cells, Vt unchanged | 649b6e0, signoff-6 (make vt-share) | yes |
+| Static IR drop per rail | within 3%, 5 mW per macro | 1.05% VDD (1.36%), 56 feed points each | same | 649b6e0, signoff-6 | yes |
+| Power at TT with the workload's activity | recorded, at most 102.6 mW in release 1.2 | 80.5 mW, 70.4 mW of it in the macros, 5.47 mW in the clock network (104.5, 93.9 and 5.95 mW) | same | 649b6e0, signoff-6 | yes |
+| Sustained throughput | 1,000 events per 1,000 cycles | 1,774 | same RTL | 649b6e0, signoff-6 (bench) | yes |
+| Peak throughput | 2,000 events per 1,000 cycles | 2,000 | same RTL | 649b6e0, signoff-6 (bench) | yes |
+| Eviction latency without contention | at most 9 cycles | 7 cycles | same RTL | 649b6e0, signoff-6 (bench) | yes |
+| Outline | 1.25:1 at 52% start utilization, fixed at freeze | 244.35 x 195.48 um (47,766 um2), 52.0% | same outline | 649b6e0, signoff-6 (goals) | yes |
+| Keep-out | 25 x 25 um, a third in from the west edge, halfway up, M1 to M3 blocked | (68.95, 85.24) to (93.95, 110.24) um, empty | unchanged | 649b6e0, signoff-6 (make floorplan-check, eco-checks) | yes |
+| Signal layers | M1 to M7 | M2 to M7, nothing above M7 | same | 649b6e0, signoff-6 (routing) | yes |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed (93,594 markers in the rules that stock blocks break); LVS passed by tracing (ASAP7 has no LVS deck) | passed | 649b6e0, signoff-6 | yes |
+| Size | about 50,000 instances, twelve macros | 46,801 instances without fill: 39,679 logic cells (4,753 of them buffers and delay cells), 7,110 taps, 12 macros (47,246) | same | 649b6e0, final-6 | yes |
+| ECO limits | no clock cell changed, at most 3% added or moved, macros, keep-out and other pins fixed | n/a | 0 added, 0 moved, 0 resized, 30 nets rerouted; clock tree of 1,396 clock cells, macros, keep-out and 305 other pins unchanged | 649b6e0, eco-4 and signoff-6 (frozen, eco-checks) | yes |
+| Scan | full scan, chains checked by simulation | 16 chains, reordered on the tree, ends on ungated flops; the shift simulation passes | same netlist logic | 649b6e0, signoff-6 (make scan-shift) | yes |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes, pin map, timing and IR summary and the design
-  review table in doc/, with the review of the release 1.1 clock plan.
+  review table in doc/, with the reviews of the release 1.1 and 1.2 clock plans.
 - Murphi models of the messages and of the bank pipeline (`make model`), and the Python
   reference model with its unit tests.
-- RTL of every unit at full size, and a testbench of twelve runs that catches all 30 drawn
-  mutants and 20 of 20 in control logic, at 100% line and branch coverage. The testbench is
-  locked from release 1.0 on.
-- The flow from synthesis to GDS with scan stitched by location, a `clk` tree with its clock
-  gates copied to the leaves, the macro clocks ahead of the registers at FF, routed repair on
-  extracted wires, and the hand-off views of both revisions (`make views`: GDS, netlist, SPEF,
-  LEF abstract, SS and FF Liberty models, and the `func` and `shift` SDC).
+- RTL of every unit at full size, and a testbench of twelve runs that catches all drawn mutants
+  at 100% line and branch coverage. The testbench is locked from release 1.0 on, and the macro
+  clock gates of release 1.2 pass it unchanged.
+- The flow from synthesis to GDS with scan stitched by location and reordered on the tree, a
+  `clk` tree with its register clock gates copied to the leaves, each macro clocked through a gate of
+  its own ahead of the registers at FF, routed repair on extracted wires, and the hand-off
+  views of both revisions (`make views`).
 - The I/O ECO revision, made by script on the base's routed database (`make eco`), with its own
-  constraints, sign-off configuration and checks. Its cell goal is a share of the placed cells
-  (at most 3%), so it follows the base it is built on.
+  constraints, sign-off configuration and checks.
 - The project's own checks, each shown failing on a broken input: floorplan and scan rules
   (chain ends included), four-state reset run, SLVT share, scan shift simulation, shift timing
-  with `scan_en` free, register skew, ECO budgets of the base, and the ECO's SDC budget, cell
-  budget, clock tree, fixed objects and hint pin checks.
-- One uninterrupted `make signoff` from a clean checkout (run signoff-5), with both revisions
+  with `scan_en` free, register skew, ECO budgets of the base, the power split by clock class,
+  and the ECO's SDC budget, cell budget, clock tree, fixed objects and hint pin checks.
+- One uninterrupted `make signoff` from a clean checkout (run signoff-6), with both revisions
   passing sign-off.
 
-Open:
-- Register skew: 62.7 ps at SS on the final block (56.0 ps in sign-off's figure) against the
-  35 ps target. At the tree stage it was 43.6 ps on estimated wires (run cts-17). The latest
-  registers hang on leaves that the balancing moved onto nets up to 50 um from their drivers,
-  whose routed wires are slower than the M5 estimate the balancing used. Attempts: gate
-  balancing, leaf buffers at their sinks and leaf balancing in release 1.0 (runs cts-9 to
-  cts-13), gates at the leaves (cts-16) and delayed early leaves (cts-17). The next step is to
-  balance on the global route's parasitics and to bound a moved leaf's distance to its net's
-  driver.
-- Power at TT: 104.5 mW against release 1.0's 102.6 mW, with the clock network at 5.95 mW
-  against 4.19 mW. The likely cause, not measured cell by cell, is that the 849 leaf gates and
-  every tree buffer above them take the clock on every cycle. Fewer and larger gated leaves were
-  not tried.
-- The review's finding C1 stands as a cost rather than a fault: 1,849 of the 2,281 hold buffers
-  sit on scan inputs, mostly on hops whose clock paths part high in the tree.
+Open (each in signoff/pending):
+- Register skew: 51.4 ps at SS on the final block (44.8 ps in sign-off's figure) against the
+  35 ps target, 41.9 ps at the tree stage. The latest registers sit on bank 1 `rd_q` leaf
+  gates up to 44 um from their net's driver. Balancing on the global route's parasitics was not
+  tried.
+- Clock network power at TT: 5.47 mW against release 1.0's 4.19 mW. The tree above the leaves
+  takes the clock on every cycle (3.29 mW, `make power-split`). Larger leaves (run cts-19) and
+  subtrees gated at their roots for the large gates (run cts-21) were tried at the tree stage and
+  not taken, and the 198 delay buffers ahead of early leaves cost 0.62 mW.
+- Setup: +5.2 ps at SS against the release's aim of +30 ps. The worst path crosses from bank 3's
+  flush FIFO to bank 1's. A trial of the routed repair with a 35 ps margin on the same routed
+  block (run fix-9) reached +36.2 ps on extracted wires with 13 cells resized and hold +9.1 ps
+  at FF. It is not in this release, because a new sign-off run from an empty build folder did
+  not fit.
+- The scan shift simulation reads only each chain's length, so it cannot see a wrong order. The
+  order is checked by the reorder itself against the database at the tree stage.
+- Review findings D6 (a core reset must follow any scan test) and D9 (hops from early into late
+  sibling leaves still take hold buffers) stand as rules and costs.
 
 The design is flat, so there is no hierarchy and no flat-timing script for one.
 
@@ -172,7 +175,7 @@ Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: model unit tests, `signoff` on the sources with the bench, mutants and coverage, the flow through placement, the floorplan, SLVT and four-state checks, and `signoff --early` on the placed block |
-| `make signoff` | Rebuilds the base to GDS, the ECO revision and the hand-off views of both, runs the whole sign-off of both with `--record` and every own check on both; 135 minutes from an empty build folder with `THREADS=8` (run signoff-5). An own check that fails and is listed in signoff/pending ends it as open rather than failed |
+| `make signoff` | Rebuilds the base to GDS, the ECO revision and the hand-off views of both, runs the whole sign-off of both with `--record` and every own check on both; 118 minutes from an empty build folder with `THREADS=8` (run signoff-6). An own check that fails and is listed in signoff/pending ends it as open rather than failed |
 | `make release` | `signoff run --release` on both revisions, against the figures committed in runs/signoff.csv |
 | `make sim` | Builds the testbench and runs its twelve runs |
 | `make model` | Runs both Murphi models (minutes, outside CI) |
@@ -180,6 +183,7 @@ Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make eco`, `eco-checks`, `eco-signoff`, `eco-views` | The I/O ECO revision in build/dlt_eco, from the base's final database |
 | `make docs RUN=name COMMIT=hash`, `make picture` | The generated pin map and timing and IR summary in doc/, and runs/layout.png |
 | `make scan-shift`, `four-state`, `vt-share`, `shift-timing`, `register-skew`, `eco-budget`, `floorplan-check` | The own checks, each followed by its broken input, which must fail |
+| `make power-split` | Power of the final block by clock cell class, from sign-off's table of each instance |
 
 `.ci/run` installs what continuous integration needs and calls `make ci`. The build folder is
 `build/`, and each stage reruns only when the content of its inputs changes. `BUILD=build/NAME`
