@@ -49,7 +49,7 @@ COMMIT && make signoff` rebuilds and judges it.
 |---|---|---|---|
 | 1.0 | 49a2980 | signoff-4 (d51f3b7) | First release, both revisions signed off |
 | 1.1 | c7921f9 | signoff-5 (e4eb51e) | Clock gates copied to the leaves of one register tree, register skew check |
-| 1.2 | the commit whose README names release 1.2 (the "Release 1.2" commit on main) | signoff-6 (649b6e0) | Macro clock gates, scan chains reordered on the tree, shorter leaf moves, power split by clock class |
+| 1.2 | f936499 | signoff-6 (649b6e0) | Macro clock gates, scan chains reordered on the tree, shorter leaf moves, power split by clock class |
 
 **RTL freeze.** The RTL was frozen at commit 282e6bc. The outline is fixed at 244.35 x 195.48 um
 (1.25:1), which the floorplan stage measures at 52.0% start utilization. Two RTL changes have
