@@ -345,7 +345,8 @@ scan hop between two reordered chain members, and the frozen tree of the ECO rev
      - Runs cts-20 and groute-8 (hold buffers by endpoint pin), sign-off's hold at FF in run
        signoff-6.
      - No hold buffer sits on a macro input after global routing (1,023 hold buffers, run
-       groute-8). Sign-off's hold at FF: see run signoff-6 in runs/signoff.rst.
+       groute-8). In run signoff-6, none sat on a macro input among the 1,069 of the final
+       block, and sign-off's hold at FF was +4.0 ps (+17.9 ps at SS).
    * - D2
      - The tap buffer drives up to 250 um of wire to the gate, and the lead has no upper bound,
        so the lead at SS can grow and take setup time from the paths into the macros and from
@@ -423,7 +424,8 @@ scan hop between two reordered chain members, and the frozen tree of the ECO rev
      - None needed. Sign-off's ``[frozen]`` check keeps the whole clock tree of the base, every
        clock cell included, and the ECO changes no scan connection.
      - The ``frozen`` check of ``dlt_eco`` in run signoff-6.
-     - See run signoff-6 in runs/signoff.rst.
+     - The ``frozen`` check of ``dlt_eco`` passed 5 of 5 items in run signoff-6, with 0 cells
+       added, moved or resized and the base's 1,396 clock cells unchanged.
    * - D11
      - A bank operation reads all three macros, so a dirty macro should be enabled on at least
        a quarter of the cycles, and the plan did not name the workload.

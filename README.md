@@ -16,6 +16,29 @@ ring on the south edge. The routed picture with fill is [runs/route.png](runs/ro
 
 ## Status
 
+**Release 1.2's sign-off did not reproduce.** `make signoff THREADS=8` was run again from a fresh
+clone of commit 18650d2 on another machine, with an empty build folder and an empty HOME and only
+`PATH`, `FLOW_HOME` and `PYTHON_EXE` set. It took 148 minutes and exited 2 with `make signoff:
+failed: signoff shift-timing eco-signoff`:
+
+- `dlt` and `dlt_eco` both ended SIGNOFF FAIL on slack, with 26 and 27 checks passed. Hold at SS
+  failed in `func` and in `shift` by -3.94 ps on one of 18,661 endpoints, `scan_in[10]` to
+  `g_bank[0].u_bank.issue_tag[5]$_DFF_P_/SI`. The shift timing check failed at SS with hold
+  -3.2 ps.
+- The flow's own timing of that block read setup +14.4 ps and hold +9.8 ps at SS, so the flow
+  missed the hold failure that sign-off found.
+- The figures differed from runs/signoff.csv: setup +14.4 ps (+5.2), cell area 6,461.27 um2
+  (6,470.28), power 80.37 mW (80.46), wire length 426,395 um (426,688). The synthesized cell
+  count was equal (37,853).
+- The tree stage had already parted from run cts-24: its scan reorder line and its 577 hold
+  buffers (616 in signoff-6) differ.
+
+Two causes are known. The flow chose the port reference register before it had the stage's
+parasitics, while sign-off chooses it on the extracted wires, so the flow repaired the port paths
+against another register. And the placement or tree stage does not repeat its result from the
+same inputs. Until a clean run passes again, release 1.2 stands as signed off only by run
+signoff-6, which the reproduction did not confirm.
+
 **Release 1.2. Both revisions pass sign-off. Three targets of the release are missed.**
 The release 1.2 commit is named in the release table below. Its figures come from run signoff-6
 at commit 649b6e0. That run was one `make signoff THREADS=8` in a fresh clone with an empty build
