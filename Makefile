@@ -7,11 +7,14 @@ SHELL := /bin/bash
   ci signoff release model model-test function early floorplan-check four-state vt-share shift-timing register-skew eco-budget power-split
 
 THREADS ?= 8
+# OpenMP takes its own thread count from the machine unless told, and detailed placement's
+# mirroring gives another result with another count, so pin it to the flow's.
+OMP_NUM_THREADS := $(THREADS)
 NUM_BANKS ?= $(shell echo 'source flow/dlt/setup.tcl; puts $$num_banks' | tclsh)
 DESIGN_JSON ?= design.json
 SDC_FILES ?= $(sort $(wildcard constraints/func/*.sdc))
 PYTHON_EXE ?= python3
-export THREADS NUM_BANKS DESIGN_JSON SDC_FILES PYTHON_EXE
+export THREADS OMP_NUM_THREADS NUM_BANKS DESIGN_JSON SDC_FILES PYTHON_EXE
 
 BUILD ?= build/dlt
 BUILD_DIR := $(BUILD)
@@ -102,11 +105,12 @@ $(BUILD)/5_3_fix.odb: $(BUILD)/fix.stamp
 
 # Final database, netlist, GDS and picture
 $(BUILD)/final.stamp: $(BUILD)/5_3_fix.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_3_fix.odb flow/scripts/final.tcl flow/scripts/clock_report.tcl \
+	@$(STAMP) $@ $(BUILD)/5_3_fix.odb flow/scripts/final.tcl flow/scripts/final_modes.tcl flow/scripts/clock_report.tcl \
 	  flow/scripts/stream_gds.py flow/scripts/layout_image.py $(SETUP) $(SDC_FILES) -- THREADS=$(THREADS)
 
 $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(OPENROAD) flow/scripts/final_modes.tcl 2>&1 | tee $(LOGS)/6_final_modes.log
 
 # IR feed points on the floorplan's M9 straps under the assumed bumps, generated into signoff/
 power-sources: $(BUILD)/2_floorplan.odb

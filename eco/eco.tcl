@@ -22,12 +22,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
-load_constraints $sdc_files $build_dir/logs
-set_derates $ocv_derate $macros $macro_derate
 foreach scene {slow fast} {
   read_spef -corner $scene $base_dir/6_final.spef
 }
+set ::clock_tree_built 1
+load_constraints $sdc_files $build_dir/logs
+set_derates $ocv_derate $macros $macro_derate
 report_corner_slack base
 report_port_slack base
 

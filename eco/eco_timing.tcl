@@ -10,18 +10,17 @@ read_corners $setup_corner $hold_corner $vt_list $macros
 read_db $build_dir/6_final.odb
 set_platform_rc
 
-set ::clock_tree_built 1
-load_constraints $sdc_files $build_dir/logs
-set_derates $ocv_derate $macros $macro_derate
-check_constraints $report_dir/eco_check_setup.rpt
-
-# Extract once and read the result into each corner
+# Extract once and read the result into each corner, then the constraints on those wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $build_dir/6_final.spef
 }
+set ::clock_tree_built 1
+load_constraints $sdc_files $build_dir/logs
+set_derates $ocv_derate $macros $macro_derate
+check_constraints $report_dir/eco_check_setup.rpt
 
 # Report timing
 report_stage_timing eco $report_dir

@@ -18,10 +18,10 @@ puts "eco budget: $::env(DLT_ODB) at $setup_corner, event inputs $event_budget p
 read_platform $setup_corner $vt_list $macros
 read_db $::env(DLT_ODB)
 set_platform_rc
+read_spef $::env(DLT_SPEF)
 set ::clock_tree_built 1
 load_constraints $sdc_files $build_dir/logs/eco_budget
 set_derates $ocv_derate $macros $macro_derate
-read_spef $::env(DLT_SPEF)
 
 # Raise the two budgets as the ECO will
 set core_edge [at_mean_arrival clk]

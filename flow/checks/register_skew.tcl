@@ -30,9 +30,6 @@ puts "register skew: $odb_file at SS"
 read_platform SS $vt_list $macros
 read_db $odb_file
 set_platform_rc
-set ::clock_tree_built 1
-load_constraints $sdc_files $build_dir/logs/register_skew
-set_derates $ocv_derate $macros $macro_derate
 if {$spef_file ne ""} {
   puts "register skew: reading $spef_file"
   read_spef $spef_file
@@ -41,6 +38,11 @@ if {$spef_file ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+
+# Read the constraints after the parasitics, as sign-off does
+set ::clock_tree_built 1
+load_constraints $sdc_files $build_dir/logs/register_skew
+set_derates $ocv_derate $macros $macro_derate
 
 # Collect the late arrival at every clk register, the macros left out
 set arrivals {}

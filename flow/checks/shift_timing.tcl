@@ -25,9 +25,6 @@ puts "shift timing: $odb_file at $corner"
 read_platform $corner $vt_list $macros
 read_db $odb_file
 set_platform_rc
-set ::clock_tree_built 1
-load_constraints [lsort [glob constraints/shift/*.sdc]] $build_dir/logs/shift_timing_$corner
-set_derates $ocv_derate $macros $macro_derate
 if {$spef_file ne ""} {
   puts "shift timing: reading $spef_file"
   read_spef $spef_file
@@ -36,6 +33,11 @@ if {$spef_file ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+
+# Read the constraints after the parasitics, as sign-off does
+set ::clock_tree_built 1
+load_constraints [lsort [glob constraints/shift/*.sdc]] $build_dir/logs/shift_timing_$corner
+set_derates $ocv_derate $macros $macro_derate
 
 # Every scan flop must be clocked
 set clocked {}

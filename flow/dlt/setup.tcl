@@ -40,9 +40,10 @@ set hold_margin 10
 # hold with a wider margin. A margin of 30 ps put 11,486 endpoints under repair.
 set routed_hold_margin 15
 
-# Global routing repairs setup with a margin. Release 1.0 repaired to 0 there and closed at +3.5 ps
-# at SS, and the leaf-gate tree of run cts-17 reached +0.5 ps at global route without one.
-set routed_setup_margin 15
+# Global routing repairs setup with a margin that covers the loss to detailed routing. Release 1.2
+# repaired to 15 ps there, reached +15.1 ps, lost 6.6 ps in detailed routing and closed at +5.2 ps
+# at SS against the 30 ps that the release requires.
+set routed_setup_margin 35
 
 # Sign-off allows 60 ps of clock slew at TT. Clock buffers whose sinks see more than this at SS
 # are upsized after the tree, which keeps TT below the limit.

@@ -1,15 +1,15 @@
 # Timing setup and reports
 
 # Read the constraints and stop on any message from the SDC reader, because
-# a pattern that matches nothing otherwise passes with a warning only.
-proc load_constraints {sdc_files log_dir} {
+# a pattern that matches nothing otherwise passes with a warning only. The flow leaves scan_en
+# free, so that shift paths through the clock gates stay timed. A session that times a mode as
+# sign-off does passes scan_free 0, which lets the mode's SDC hold scan_en.
+proc load_constraints {sdc_files log_dir {scan_free 1}} {
   if {[llength $sdc_files] == 0} {
     error "no SDC files"
   }
   file mkdir $log_dir
-
-  # Leave scan_en free, so that shift paths through the clock gates stay timed
-  set ::flow_scan_free 1
+  set ::flow_scan_free $scan_free
   foreach sdc $sdc_files {
     if {![file isfile $sdc]} {
       error "missing SDC $sdc"

@@ -22,11 +22,12 @@ source flow/dlt/clock.tcl
 source flow/scripts/scan_reorder.tcl
 write_stage 4_1_tree
 
-# Read the constraints again, so that port budgets count from the built tree
+# Read the constraints again on the tree's estimated wires, so that port budgets count from the
+# register that sign-off would pick on the same parasitics
 set ::clock_tree_built 1
+estimate_parasitics -placement
 load_constraints $sdc_files $build_dir/logs
 set_derates $ocv_derate $macros $macro_derate
-estimate_parasitics -placement
 report_corner_slack tree
 
 # Repair setup at the slow corner and hold at both

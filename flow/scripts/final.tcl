@@ -10,11 +10,6 @@ read_corners $setup_corner $hold_corner $vt_list $macros
 read_db $build_dir/5_3_fix.odb
 set_platform_rc
 
-set ::clock_tree_built 1
-load_constraints $sdc_files $build_dir/logs
-set_derates $ocv_derate $macros $macro_derate
-check_constraints $report_dir/final_check_setup.rpt
-
 # Check the layout
 global_connect
 check_placement -verbose
@@ -48,6 +43,13 @@ write_spef $build_dir/6_final.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $build_dir/6_final.spef
 }
+
+# Read the constraints on the extracted wires, as sign-off does, so that the port budgets count
+# from the same reference register
+set ::clock_tree_built 1
+load_constraints $sdc_files $build_dir/logs
+set_derates $ocv_derate $macros $macro_derate
+check_constraints $report_dir/final_check_setup.rpt
 
 # Report timing
 report_stage_timing final $report_dir

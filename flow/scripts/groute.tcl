@@ -11,11 +11,6 @@ read_db $build_dir/4_cts.odb
 set_platform_rc
 set_dont_use $dont_use
 
-set ::clock_tree_built 1
-load_constraints $sdc_files $build_dir/logs
-set_derates $ocv_derate $macros $macro_derate
-check_constraints $report_dir/route_check_setup.rpt
-
 # Route globally on M2 to M7, with M8 and M9 left to the supply mesh
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
@@ -25,7 +20,14 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
   write_stage 5_1_grt_congested
   error "global routing: $message"
 }
+
+# Read the constraints once the routed wires are estimated. The port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks on the parasitics it finds.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+load_constraints $sdc_files $build_dir/logs
+set_derates $ocv_derate $macros $macro_derate
+check_constraints $report_dir/route_check_setup.rpt
 report_corner_slack groute
 
 # Repair what the routed wires changed, then route the changes. Two rounds, because routing the

@@ -12,27 +12,29 @@ set start_time [clock seconds]
 # estimate stayed under it, so repair aims 10% below the limit.
 set fix_slew_margin 10
 
-# Setup at SS met sign-off's within a picosecond on the extracted wires, and routing everything
-# again moves it by a few, so setup is repaired with a small margin.
-set fix_setup_margin 5
+# Repair setup to the release's 30 ps with room for the few picoseconds that routing the
+# changed nets again moves it. Run fix-9 reached +36.2 ps from +8.5 ps with this margin on the
+# routed block of release 1.2, by resizing 13 cells.
+set fix_setup_margin 35
 
 read_corners $setup_corner $hold_corner $vt_list $macros
 read_db $build_dir/5_route.odb
 set_platform_rc
 set_dont_use $dont_use
 
-set ::clock_tree_built 1
-load_constraints $sdc_files $build_dir/logs
-set_derates $ocv_derate $macros $macro_derate
 file mkdir $report_dir
 
-# Extract the routed wires and read them into both corners
+# Extract the routed wires and read them into both corners, then the constraints, so that the
+# port reference register is picked on the extracted wires as in sign-off
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $build_dir/5_route.spef
 }
+set ::clock_tree_built 1
+load_constraints $sdc_files $build_dir/logs
+set_derates $ocv_derate $macros $macro_derate
 report_corner_slack route
 report_check_types -max_slew -digits 1
 puts "Slew: [sta::max_slew_violation_count] pins over their limit before the repair"

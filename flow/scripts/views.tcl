@@ -26,27 +26,6 @@ foreach file [list $odb_file {*}$spef_file] {
 set corner [expr {[info exists ::env(DLT_CORNER)] ? $::env(DLT_CORNER) : ""}]
 set mode [expr {[info exists ::env(DLT_MODE)] ? $::env(DLT_MODE) : ""}]
 
-# Read the constraints with scan_en held, as sign-off holds it, and stop on any message from
-# the SDC reader. load_constraints cannot serve here, because it frees scan_en before reading.
-proc read_held_constraints {sdc_files log_dir} {
-  set ::flow_scan_free 0
-  file mkdir $log_dir
-  foreach sdc $sdc_files {
-    if {![file isfile $sdc]} {
-      error "missing SDC $sdc"
-    }
-    set log $log_dir/sdc_[file rootname [file tail $sdc]].log
-    puts "Reading $sdc"
-    tee -file $log [list read_sdc $sdc]
-    set channel [open $log r]
-    set messages [regexp -all -inline -line {^.*(?:STA|ORD)-[0-9]+.*$} [read $channel]]
-    close $channel
-    if {[llength $messages] > 0} {
-      error "$sdc: [llength $messages] reader messages, first: [lindex $messages 0]"
-    }
-  }
-}
-
 # Read the extracted parasitics into each scene, or estimate them without a SPEF
 proc read_parasitics {spef_file scenes} {
   if {$spef_file eq ""} {
@@ -80,7 +59,7 @@ if {$corner ne ""} {
   }
 
   set ::clock_tree_built 1
-  read_held_constraints $sdc_files $build_dir/logs/views_$corner
+  load_constraints $sdc_files $build_dir/logs/views_$corner 0
 
   # Write the model and count its pins and arcs. Note that write_timing_model leaves out
   # the derates of clocks.sdc, so every arc is nominal.
@@ -106,7 +85,7 @@ if {$mode ne ""} {
   read_parasitics $spef_file {slow fast}
 
   set ::clock_tree_built 1
-  read_held_constraints [lsort [glob constraints/$mode/*.sdc]] $build_dir/logs/views_$mode
+  load_constraints [lsort [glob constraints/$mode/*.sdc]] $build_dir/logs/views_$mode 0
 
   set sdc_file $view_dir/${top}_$mode.sdc
   puts "Writing $sdc_file"
