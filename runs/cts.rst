@@ -525,3 +525,69 @@ each chain's length, so the order is checked by the reorder itself, which traces
 the database against the list before and after, and stops on a named flop that is missing,
 repeated or out of place (seen on a list with one flop named twice, built by
 ``tests/cases/scan_reorder_repeated_flop.tcl``).
+
+Repeats of placement and the tree stage
+---------------------------------------
+
+A reproduction of commit 18650d2 on another machine gave a different tree from run cts-24 (577
+hold buffers at the tree stage against 616). The placement and tree stages of commit 18650d2 were
+run again here from one synthesized netlist and floorplan, each with ``THREADS=8``, on a machine
+with 15 processors. The table lists the first 12 hex digits of each database's MD5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - ``3_place.odb``
+     - ``4_cts.odb``
+     - Mirrored at placement
+     - Hold buffers at the tree
+   * - rep-1
+     - ``make cts``, OpenMP unset
+     - 146f64300aeb
+     - 143c5030fcf8
+     - 14,518
+     - 577
+   * - rep-2
+     - ``make cts``, OpenMP unset, side by side with rep-1
+     - 146f64300aeb
+     - 143c5030fcf8
+     - 14,518
+     - 577
+   * - rep-3
+     - tree stage of rep-2's placement, FMA and AVX code paths of the C library turned off
+     - (rep-2)
+     - 143c5030fcf8
+     - (rep-2)
+     - 577
+   * - rep-4
+     - placement with ``OMP_NUM_THREADS=3``
+     - be95d35e7193
+     - not run
+     - 14,512
+     - not run
+   * - rep-5
+     - ``OMP_NUM_THREADS=8``, limited to 6 processors by ``taskset``
+     - be95d35e7193
+     - ea6babf1c5f9
+     - 14,512
+     - 616
+   * - rep-6
+     - ``OMP_NUM_THREADS=8``, all 15 processors
+     - be95d35e7193
+     - ea6babf1c5f9
+     - 14,512
+     - 616
+
+Each setting repeats exactly, and the C library's vector code paths change nothing. The logs of
+rep-1 and rep-4 agree line by line up to ``optimize_mirroring``, which then mirrors 14,518 and
+14,512 cells. That step takes its thread count from OpenMP, which follows the machine's
+processor count unless ``OMP_NUM_THREADS`` is set, and ``set_thread_count`` does not reach it.
+With the count pinned at 8, the number of processors that are free makes no difference (rep-5
+and rep-6), and the tree comes out as in runs cts-24 and cts-25: 616 hold buffers, 7,131 of
+8,188 hops on one leaf, 41.9 ps of spread over the scan flops.
+
+The Makefile now exports ``OMP_NUM_THREADS`` equal to ``THREADS``, so that a run of the same
+commit at the same ``THREADS`` gives the same databases on any machine with at least that many
+processors. Different values of ``THREADS`` still give different blocks.
