@@ -589,5 +589,5 @@ and rep-6), and the tree comes out as in runs cts-24 and cts-25: 616 hold buffer
 8,188 hops on one leaf, 41.9 ps of spread over the scan flops.
 
 The Makefile now exports ``OMP_NUM_THREADS`` equal to ``THREADS``, so that a run of the same
-commit at the same ``THREADS`` gives the same databases on any machine with at least that many
-processors. Different values of ``THREADS`` still give different blocks.
+commit at the same ``THREADS`` gives the same databases whatever the number of processors (6 and
+15 were tried). Different values of ``THREADS`` still give different blocks.
