@@ -135,16 +135,29 @@ $(BUILD)/views/dlt.lef: $(BUILD)/views.stamp
 picture: $(BUILD)/6_final.gds
 	$(OPENROAD) flow/scripts/readme_picture.tcl
 
-# Scan shift through every chain of the final netlist, then on a copy with one stage skipped,
-# which must fail
+# Scan shift through every chain of the final netlist, with every flop checked at its listed
+# position, then a copy with one stage skipped, a chain list with two neighbours swapped and a
+# list that names a flop the netlist lacks, which must all fail
 scan-shift: $(BUILD)/6_final.gds
 	tests/scan_shift/run $(BUILD)/6_final.v $(BUILD)/scan_chains_tree.txt
-	@echo "scan shift: the broken copy must fail"
+	@echo "scan shift: the copy with a skipped stage must fail"
 	@if BUILD_DIR=$(BUILD)/broken tests/scan_shift/run --break tests/cases/scan_moved_si.txt \
 	    $(BUILD)/6_final.v $(BUILD)/scan_chains_tree.txt > $(LOGS)/scan_shift_broken.log 2>&1; then \
 	  echo "scan shift: FAIL, the broken copy passed"; exit 1; \
 	fi
-	@grep "mismatches" $(LOGS)/scan_shift_broken.log | grep -v " 0 mismatches"
+	@grep -E "[1-9][0-9]* flop mismatches" $(LOGS)/scan_shift_broken.log
+	@echo "scan shift: the list with two members swapped must fail"
+	@if BUILD_DIR=$(BUILD)/broken_list tests/scan_shift/run --break-list tests/cases/scan_swapped_members.txt \
+	    $(BUILD)/6_final.v $(BUILD)/scan_chains_tree.txt > $(LOGS)/scan_shift_swapped.log 2>&1; then \
+	  echo "scan shift: FAIL, the swapped list passed"; exit 1; \
+	fi
+	@grep -E "[1-9][0-9]* flop mismatches" $(LOGS)/scan_shift_swapped.log
+	@echo "scan shift: the list with an unknown flop must fail"
+	@if BUILD_DIR=$(BUILD)/broken_unknown tests/scan_shift/run --break-list tests/cases/scan_unknown_flop.txt \
+	    $(BUILD)/6_final.v $(BUILD)/scan_chains_tree.txt > $(LOGS)/scan_shift_unknown.log 2>&1; then \
+	  echo "scan shift: FAIL, the list with an unknown flop passed"; exit 1; \
+	fi
+	@grep -E "FAIL, [1-9][0-9]* listed flops missing" $(LOGS)/scan_shift_unknown.log
 
 clean-flow:
 	rm -rf $(BUILD)

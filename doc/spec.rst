@@ -690,6 +690,14 @@ domain, and no lockup latches are needed. The ring domain fills one chain and th
 other 15 of the 16 chains on the scan ports, about 500 flops each. The test enable of each clock
 gate is ``scan_en``, which opens the gates during the shift.
 
+The scan shift simulation runs the final netlist in Icarus Verilog with the kit's cell models
+against the chain list of the tree stage. Each chain is fed from one maximal-length sequence of
+degree 16, at an offset that gives every flop of the block its own phase. Once a chain has shifted
+for exactly its length, the ``QN`` of every listed flop is compared with its own bit on 17
+consecutive cycles, one more than the longest run of equal bits in the sequence. A flop at any
+other position of any chain, a stuck flop and an unknown value therefore all fail, and so does a
+listed flop that the netlist lacks. The same run checks each chain's length at ``scan_out``.
+
 Sign-off's shift constraints hold ``scan_en`` at 1 by case analysis. OpenSTA passes no clock edge
 through a clock gate whose enable is held at 1, so the flops behind the gates get no shift timing
 in that run. The flow's constraints leave ``scan_en`` free, and those paths still get hold

@@ -179,8 +179,9 @@ Open (each in signoff/pending):
   block (run fix-9) reached +36.2 ps on extracted wires with 13 cells resized and hold +9.1 ps
   at FF. It is not in this release, because a new sign-off run from an empty build folder did
   not fit.
-- The scan shift simulation reads only each chain's length, so it cannot see a wrong order. The
-  order is checked by the reorder itself against the database at the tree stage.
+- The scan shift simulation covers the shift only. Capture with `scan_en` at 0 is not simulated,
+  so a flop whose scan enable is stuck at 1 still passes it, and its cell models carry no delay
+  beyond the 10 ps on each flop output.
 - Review findings D6 (a core reset must follow any scan test) and D9 (hops from early into late
   sibling leaves still take hold buffers) stand as rules and costs.
 
