@@ -7,14 +7,11 @@ SHELL := /bin/bash
   ci signoff release model model-test function early floorplan-check four-state vt-share shift-timing register-skew eco-budget power-split
 
 THREADS ?= 8
-# OpenMP takes its own thread count from the machine unless told, and detailed placement's
-# mirroring gives another result with another count, so pin it to the flow's.
-OMP_NUM_THREADS := $(THREADS)
 NUM_BANKS ?= $(shell echo 'source flow/dlt/setup.tcl; puts $$num_banks' | tclsh)
 DESIGN_JSON ?= design.json
 SDC_FILES ?= $(sort $(wildcard constraints/func/*.sdc))
 PYTHON_EXE ?= python3
-export THREADS OMP_NUM_THREADS NUM_BANKS DESIGN_JSON SDC_FILES PYTHON_EXE
+export THREADS NUM_BANKS DESIGN_JSON SDC_FILES PYTHON_EXE
 
 BUILD ?= build/dlt
 BUILD_DIR := $(BUILD)

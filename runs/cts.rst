@@ -530,64 +530,90 @@ Repeats of placement and the tree stage
 ---------------------------------------
 
 A reproduction of commit 18650d2 on another machine gave a different tree from run cts-24 (577
-hold buffers at the tree stage against 616). The placement and tree stages of commit 18650d2 were
-run again here from one synthesized netlist and floorplan, each with ``THREADS=8``, on a machine
-with 15 processors. The table lists the first 12 hex digits of each database's MD5.
+hold buffers at the tree stage against 616). The placement and tree stages were run again here,
+each with ``THREADS=8`` from one synthesized netlist and floorplan (floorplan MD5 a05e93258c6b),
+on a machine with 15 processors. The table gives the first 12 hex digits of each database's MD5.
+``build/dlt`` is the flow's own relative build path, the others are absolute.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Setting
+     - Flow
+     - Build path
+     - Other setting
      - ``3_place.odb``
      - ``4_cts.odb``
      - Mirrored at placement
      - Hold buffers at the tree
-   * - rep-1
-     - ``make cts``, OpenMP unset
-     - 146f64300aeb
-     - 143c5030fcf8
-     - 14,518
-     - 577
-   * - rep-2
-     - ``make cts``, OpenMP unset, side by side with rep-1
+   * - rep-1, rep-2
+     - 18650d2
+     - ``build/dlt``
+     - none, side by side
      - 146f64300aeb
      - 143c5030fcf8
      - 14,518
      - 577
    * - rep-3
-     - tree stage of rep-2's placement, FMA and AVX code paths of the C library turned off
+     - 18650d2, tree stage on rep-2's placement
+     - 26 characters
+     - FMA and AVX code paths of the C library turned off
      - (rep-2)
      - 143c5030fcf8
      - (rep-2)
      - 577
    * - rep-4
-     - placement with ``OMP_NUM_THREADS=3``
+     - 18650d2, placement only
+     - 26 characters
+     - ``OMP_NUM_THREADS=3``
      - be95d35e7193
      - not run
      - 14,512
      - not run
-   * - rep-5
-     - ``OMP_NUM_THREADS=8``, limited to 6 processors by ``taskset``
+   * - rep-5, rep-6
+     - 18650d2
+     - 26 characters
+     - ``OMP_NUM_THREADS=8``, on 6 and on 15 processors
      - be95d35e7193
      - ea6babf1c5f9
      - 14,512
      - 616
-   * - rep-6
-     - ``OMP_NUM_THREADS=8``, all 15 processors
+   * - rep-7
+     - 18650d2, placement only
+     - 26 characters
+     - none
      - be95d35e7193
-     - ea6babf1c5f9
+     - not run
      - 14,512
-     - 616
+     - not run
+   * - signoff-7
+     - 29db790 (same placement script)
+     - ``build/dlt``
+     - ``OMP_NUM_THREADS=8``
+     - 146f64300aeb
+     - (other tree script)
+     - 14,518
+     - 577
+   * - rep-8, rep-9
+     - 18650d2 without ``optimize_mirroring``
+     - 26 and 62 characters
+     - side by side
+     - 3c49fd987345
+     - bb2aea6cda9d
+     - none
+     - 581
 
-Each setting repeats exactly, and the C library's vector code paths change nothing. The logs of
-rep-1 and rep-4 agree line by line up to ``optimize_mirroring``, which then mirrors 14,518 and
-14,512 cells. That step takes its thread count from OpenMP, which follows the machine's
-processor count unless ``OMP_NUM_THREADS`` is set, and ``set_thread_count`` does not reach it.
-With the count pinned at 8, the number of processors that are free makes no difference (rep-5
-and rep-6), and the tree comes out as in runs cts-24 and cts-25: 616 hold buffers, 7,131 of
-8,188 hops on one leaf, 41.9 ps of spread over the scan flops.
+Every setting repeats exactly, so nothing in the stages depends on thread timing, and neither the
+C library's vector code nor OpenMP's thread count changes the result. The length of the build
+path does. The logs of rep-1 and rep-4 agree line by line up to ``optimize_mirroring``, which then
+mirrors 14,518 and 14,512 cells. The path's text is held in memory that the tool allocates, so a
+step whose result follows the order of cells in memory gives another block when the path, the
+environment or the machine changes. With ``optimize_mirroring`` taken out of placement and the
+tree stage, paths of 26 and 62 characters give the same databases (rep-8 and rep-9). The runs of
+release 1.2 (cts-24, cts-25) and the reproduction used different checkouts, and their trees
+differ in the same way.
 
-The Makefile now exports ``OMP_NUM_THREADS`` equal to ``THREADS``, so that a run of the same
-commit at the same ``THREADS`` gives the same databases whatever the number of processors (6 and
-15 were tried). Different values of ``THREADS`` still give different blocks.
+``optimize_mirroring`` is no longer run. It had shortened the wire length by 1.0% at each call
+(HPWL 357,335 against 360,817 um after placement). Without it, rep-8 reached setup +29.6 ps at
+placement (+31.4 ps with it) and +13.2 ps after the tree's repair (+8.3 ps), with 581 hold buffers
+(577) and 38.4 ps of spread over the scan flops (40.5 ps).

@@ -36,7 +36,6 @@ unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 detailed_placement
-optimize_mirroring
 global_connect
 
 # Check

@@ -30,9 +30,9 @@ estimate_parasitics -placement
 repair_design
 check_constraints $report_dir/place_stitched_check_setup.rpt
 
-# Legalize
+# Legalize. optimize_mirroring is left out, because its result follows the order of cells in
+# memory and changed with the length of the build path (runs rep-1 to rep-8).
 detailed_placement
-optimize_mirroring
 
 # Connect the supplies of buffers added by timing-driven placement
 global_connect
