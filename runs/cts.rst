@@ -609,9 +609,9 @@ path does. The logs of rep-1 and rep-4 agree line by line up to ``optimize_mirro
 mirrors 14,518 and 14,512 cells. The path's text is held in memory that the tool allocates, so a
 step whose result follows the order of cells in memory gives another block when the path, the
 environment or the machine changes. With ``optimize_mirroring`` taken out of placement and the
-tree stage, paths of 26 and 62 characters give the same databases (rep-8 and rep-9). The runs of
-release 1.2 (cts-24, cts-25) and the reproduction used different checkouts, and their trees
-differ in the same way.
+tree stage, paths of 26 and 62 characters give the same databases (rep-8 and rep-9). Runs cts-24 and
+cts-25 of release 1.2 and the reproduction ran in other folders and environments. That this step
+also parted them is likely, but it was not tested, since those environments are gone.
 
 ``optimize_mirroring`` is no longer run. It had shortened the wire length by 1.0% at each call
 (HPWL 357,335 against 360,817 um after placement). Without it, rep-8 reached setup +29.6 ps at
