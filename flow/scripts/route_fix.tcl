@@ -48,7 +48,9 @@ global_route -start_incremental
 
 # Repair slew, setup at SS and hold at both corners on the extracted wires
 repair_design -slew_margin $fix_slew_margin
-repair_timing -setup -setup_margin $fix_setup_margin
+# Repair setup by sizing alone. Buffering builds trees from the global routes, which stopped run
+# fix-10 with RSZ-0074 on a net whose route reached one of its six pins.
+repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering -skip_gate_cloning
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
