@@ -165,6 +165,9 @@ include tb/tb.mk
 # I/O ECO revision: eco, eco-checks, eco-signoff, eco-views
 include eco/eco.mk
 
+# Metal revision, RTL and bench: metal-src, metal-sim, metal-cross
+include eco/metal.mk
+
 # Hand-off pages: docs RUN=name COMMIT=hash
 include doc/docs.mk
 
@@ -264,7 +267,7 @@ eco-budget: $(BUILD)/6_final.gds
 	@grep "^eco budget:" $(LOGS)/eco_budget_900.log
 
 # Continuous integration
-ci: model-test function place floorplan-check vt-share four-state early
+ci: model-test function metal-sim metal-cross place floorplan-check vt-share four-state early
 
 # Release bars of both revisions, against the figures committed in runs/signoff.csv
 release:
