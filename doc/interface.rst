@@ -338,3 +338,75 @@ Port                Direction  Width  Description
 
 Chains are stitched after placement, each within one clock domain. In the RTL the scan outputs
 are 0 and the inputs unread. Every clock gate is open while ``scan_en`` is 1.
+
+Metal revision
+--------------
+
+The metal revision ``dlt_metal`` lets you stop hints without a new register. In it, a hot
+threshold of 0 (``THRESHOLDS[13:8]``) turns hints off. Its ports, registers and reset values are
+those of the base, and with a hot threshold of 1 to 63 it behaves exactly as the base.
+
+The base ``dlt`` and the I/O ECO revision ``dlt_eco`` keep the rule of `Scan op`_. In those, a hot
+threshold of 0 makes every valid way read-hot, so each scan op makes up to four hint records,
+and the bank hint FIFOs overflow into ``HINT_DROPS`` whenever the receiver holds ``hint_ready``
+low.
+
+================  ===========================================  ===========================================
+Hot threshold     ``dlt`` and ``dlt_eco``                      ``dlt_metal``
+================  ===========================================  ===========================================
+0                 A hint record for every valid way            No hint record, and nothing added to
+                                                               ``HINT_DROPS``
+1 to 63           A hint record for every valid way whose      The same
+                  read counter is at or above the threshold
+================  ===========================================  ===========================================
+
+``THRESHOLDS`` reads back what you wrote, a hot field of 0 included. Only hint records depend on
+the hot threshold. The decay sweep and the scan ops go on, and so do the snapshots, the flush
+commands and the read counters.
+
+To stop hints, you write ``THRESHOLDS`` with the hot field at 0 and the cold threshold you use.
+To start them again, you write a hot threshold of 1 to 63.
+
+When the rule takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hot threshold takes effect as every configuration field does, when a transfer lands in the
+core's copy (see `Configuration transfer`_). Let E be the rising ``clk`` edge at which the copy
+takes the transferred word. The rule then reads as follows.
+
+* A hint record written into a bank hint FIFO at E or earlier is kept. It leaves through the hint
+  queue and the hint port in the usual order, as ``hint_ready`` allows, also when the new
+  threshold is 0.
+* From E + 1 on, while the copy's hot threshold is 0, no scan op writes a hint record into a bank
+  hint FIFO, and no hint record is dropped or counted in ``HINT_DROPS``.
+* Each scan op compares its read counters with the threshold in the ``clk`` cycle before the edge
+  at which it writes its records, as in the base. A scan op that compared against a nonzero
+  threshold and writes its records at E + 1 or later, after a change to 0, makes no hint.
+
+With hints off, at most 4 x (bank count + 1) hints can still leave the port, four from each bank
+hint FIFO and four from the hint queue. That is 20 with four banks and 16 with three. With
+``hint_ready`` at 1 they leave at up to one a cycle. While ``hint_ready`` is 0 they are held,
+and none of them is dropped.
+
+E is not visible at the ports. It falls within two transfers of the last ring write, so the core
+holds a written hot threshold of 0 within 20 ``ring_clk`` cycles after that write. From 30
+``ring_clk`` cycles after the write (20 for the transfer and 10 for the counter copy),
+``HINT_DROPS`` reads the same value for as long as the threshold stays 0.
+
+Turning hints on again
+~~~~~~~~~~~~~~~~~~~~~~
+
+When the copy changes from 0 to a threshold N, the scan op of a bank that compared its counters
+in the cycle before E, if there is one, compared against 0 and writes its records at E + 1. That
+op hints every valid way of its set, as the base does at 0. This can happen to at most one scan
+op in each bank, so at most four hints (one set) per bank may name pages read fewer than N
+times. Every later scan op compares against N.
+
+Resets
+~~~~~~
+
+A core reset empties the hint FIFOs and the hint queue in every revision, and the copy is loaded
+again from the ring afterwards, so a hot threshold of 0 in the ring keeps hints off. A ring reset
+returns ``THRESHOLDS`` to its reset value, a hot threshold of 16, and ``enable`` to 0. Once
+those values are transferred the scans stop, and hints are on again when you next set
+``enable``.

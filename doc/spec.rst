@@ -980,6 +980,177 @@ outputs about 220 ps at the 500 ps budgets (run eco-3), so the ECO script repair
 only the 30 hint pins and routes their nets again. The hint pins land on M5 above their output
 flops.
 
+Metal revision
+--------------
+
+The third revision, ``dlt_metal``, carries one functional change for firmware, which needs a way
+to stop hints without a new register. A hot threshold of 0 turns hints off. The outcomes at the
+ports, including the edge at which the rule takes effect, are given in *Deneb-DLT interface*,
+section Metal revision. The base and the I/O ECO revision keep the rule of that page's section
+Scan op.
+
+The revision is to be made as a metal-only ECO on the routed base, from spare cells. The change
+is therefore kept to a few gates in each bank, adds no register and leaves the clock tree, the
+macros and the pins alone.
+
+RTL
+~~~
+
+Each bank already receives the six hot threshold bits of the core's configuration copy for its
+hot compare. The bank decodes a nonzero threshold from them and gates its hint pushes with it.
+
+.. code-block:: systemverilog
+
+   assign hints_on = |cfg_hot;
+   assign hint_push = rd_q_hot & {WAYS{rd_scan & hints_on}};
+
+The gate is evaluated in the push cycle, the cycle before edge t+2 of `Bank pipeline`_, at which
+the hint records enter the bank's hint FIFO. A gate ahead of ``rd_q`` would act a cycle earlier,
+but a scan op that had already passed it would then push its hints after the copy changed to 0.
+Gating the push itself means that no record enters a hint FIFO after the copy changes to 0. A
+refused record is counted where it is pushed, so ``HINT_DROPS`` stops with the pushes. Records
+already in a FIFO or in the hint queue are untouched and leave as usual.
+
+The hot compare keeps its timing and still runs in the cycle before ``rd_q``. Around the edge at
+which the copy changes, one scan op per bank can therefore see the old threshold in its compare
+and the new one at its push. From a threshold N to 0 that op loses its hints, which is the rule.
+From 0 to N it compared against 0 and hints every valid way of its set once, as the base would.
+The interface states this, and it costs no gate.
+
+Every rule that reads a way still requires its valid bit. With hints off at 0, the valid term of
+the hot compare no longer changes any outcome, because an invalid way holds zero counters and no
+nonzero threshold finds it read-hot.
+
+Gates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Function
+     - Cells per bank
+     - Made from
+   * - Nonzero threshold (``hints_on``)
+     - 3
+     - Two NOR3 on ``cfg_hot[2:0]`` and ``cfg_hot[5:3]``, and a NAND2 of their outputs
+   * - Push terms gated
+     - 4
+     - One 2-input gate in each way's push term to the hint FIFO
+   * - Polarity
+     - 1
+     - An inverter, where the netlist holds a push term only in inverted form
+
+Each bank decodes the threshold for itself. One decoder at the configuration copy would need four
+new wires of up to 250 um from a single spare cell, with no repeaters unless more spare cells
+were spent on them, while the six threshold nets already reach every bank. The new cells are
+taken from the spare cells nearest the bank's hint FIFO in the middle band and tap those nets
+there.
+
+Timing
+~~~~~~
+
+The new path runs from the flops of the configuration copy in the west strip, over the buffered
+threshold nets, through the added gates and the FIFO's push logic, into the flops of the hint
+FIFO of each of the four banks. It is an ordinary single-cycle path, and it must stay one. The
+copy changes only when a transfer lands, but at the edge after that change a late ``hints_on``
+could let some flops of a FIFO entry take the new push decision and others the old, and the
+entry could then hold a stale page.
+
+The table gives the budget at SS for the farthest bank against the 1,000 ps period. The wire
+figure takes the path from the crossing, near the south end of the west strip, to the tag channel
+in the middle band, about 170 um, at the 1 ps per um of a repeated wire used under
+`Merge loop timing`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Budget (ps)
+     - Basis
+   * - Copy flop clock-to-output
+     - 80
+     - trial
+   * - Threshold net to the bank, about 170 um, repeated
+     - 170
+     - estimate
+   * - Branch from that net to the spare cells, up to 30 um
+     - 30
+     - estimate
+   * - NOR3 and NAND2
+     - 60
+     - similar cells in the trial
+   * - 2-input gate in the push term
+     - 40
+     - similar cells in the trial
+   * - FIFO push logic to the entry and occupancy flops
+     - 400
+     - trial
+   * - Setup
+     - 20
+     - trial
+   * - Setup uncertainty
+     - 30
+     - constraints
+   * - OCV, 5% of the delays above
+     - 40
+     - constraints
+   * - Register skew at SS
+     - 55
+     - release 1.2, 51.4 ps
+   * - Total
+     - 925
+     -
+
+The path needs about 925 ps, which leaves about 75 ps. The trial is a synthesis of the patched
+RTL with the flow's synthesis script, timed by OpenSTA at SS with OCV, without wires and with
+ideal clocks. There the worst path from the copy into a hint FIFO arrives
+after 524 ps with 429 ps of slack (bank 1). The push terms of the base, from ``rd_q_hot`` into
+the same FIFOs, arrive after 511 ps in the same trial of the base RTL, so the push logic itself is
+unchanged. The slack of the built revision must come from static timing of the edited database at
+SS with extracted wires, which the sign-off run of the revision will give.
+
+Verification
+~~~~~~~~~~~~
+
+The revision is checked at RTL level by patches to copies of the sources, because the base RTL,
+testbench and scripts stay as they are. ``make metal-sim`` runs the patched testbench on the
+patched RTL, and ``make metal-cross`` runs the testbench of each side on the design of the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run or check
+     - What it shows
+   * - ``hints_off``
+     - Hints off from the start with read probes in every set, while scans still snapshot the
+       write probes, and ``HINTS`` and ``HINT_DROPS`` stay 0. A threshold of 3 then brings hints
+       back. A 0 written in mid-traffic, with every bank hint FIFO and the hint queue full,
+       stops ``HINT_DROPS``, and exactly the 20 held records leave when ``hint_ready`` rises.
+       A threshold of 2 brings hints back again. ``THRESHOLDS`` reads back 0.
+   * - ``hot_one``
+     - The base's ``hot_zero`` run at a hot threshold of 1, with every page read at least once
+       and the decay sweep at its longest interval, so that every resident page is still hinted
+   * - Every run
+     - A hint that leaves after a threshold of 0 has landed, beyond the 20 records that can be
+       held, is an error
+   * - Locked testbench on the patched RTL
+     - Fails in ``hot_zero`` only, with resident pages never hinted
+   * - Patched testbench on the base RTL
+     - Fails in ``hints_off`` only, on hints beyond the held records
+   * - Python reference model
+     - ``Tracker(revision="dlt_metal")`` applies the rule, and the other revisions keep the
+       base's
+
+The testbench cannot see the edge at which the copy changes, so it allows hints until the
+transfer has surely landed and checks the count of held records from then on. The exact edge
+comes from the RTL and the interface's rule, not from a port check. The same cross-checks are to
+run on the gate-level netlists of both revisions, which the targets take in place of the RTL. On
+trial synthesized netlists of both revisions, with the runs ``hot_zero`` and ``hints_off``
+only, they gave the verdicts and messages of the RTL, at about 60 simulated cycles a second.
+
 Model checking
 --------------
 
