@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts groute route fix final views picture power-sources scan-shift clean-flow FORCE \
-  ci signoff release model model-test function early floorplan-check four-state vt-share shift-timing register-skew eco-budget power-split
+  ci signoff release model model-test function early floorplan-check spare-spread four-state vt-share shift-timing register-skew eco-budget power-split
 
 THREADS ?= 8
 NUM_BANKS ?= $(shell echo 'source flow/dlt/setup.tcl; puts $$num_banks' | tclsh)
@@ -66,7 +66,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/2_floorplan.odb flow/scripts/place.tcl flow/scripts/layout_image.py \
 	  flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl flow/dlt/port_flops.tcl \
-	  $(SETUP) $(SDC_FILES) -- THREADS=$(THREADS)
+	  flow/scripts/spares.tcl flow/dlt/spares.tcl $(SETUP) $(SDC_FILES) -- THREADS=$(THREADS)
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/3_place.log
@@ -194,6 +194,15 @@ floorplan-check: $(BUILD)/3_place.odb
 	DLT_ODB=$(BUILD)/3_place.odb openroad -no_splash -no_init -exit flow/checks/floorplan_check.tcl
 	tests/floorplan/run_broken $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb
 
+# Spare groups and flops within reach of every logic cell of the placed block, then on a copy
+# with one group removed, which must fail. DLT_ODB=FILE checks another database, such as
+# $(BUILD)/6_final.odb.
+SPARE_ODB = $(if $(DLT_ODB),$(DLT_ODB),$(BUILD)/3_place.odb)
+
+spare-spread: $(SPARE_ODB)
+	DLT_ODB=$(SPARE_ODB) openroad -no_splash -no_init -exit flow/checks/spare_spread.tcl
+	BUILD_DIR=$(BUILD) tests/spares/run_broken $(SPARE_ODB)
+
 # Four-state reset run of the synthesized netlist, then on a copy with one reset removed,
 # which must fail on evt0_ready
 four-state: $(BUILD)/1_synth.v
@@ -222,6 +231,7 @@ signoff: $(BUILD)/6_final.gds views
 	BUILD_DIR=$(BUILD)/final_checks tests/four_state/run $(BUILD)/6_final.v || failed="$$failed four-state"; \
 	DLT_ODB=$(BUILD)/6_final.odb openroad -no_splash -no_init -exit tests/netlist_checks/vt_share.tcl || failed="$$failed vt-share"; \
 	DLT_ODB=$(BUILD)/6_final.odb openroad -no_splash -no_init -exit flow/checks/floorplan_check.tcl || failed="$$failed floorplan-check"; \
+	DLT_ODB=$(BUILD)/6_final.odb openroad -no_splash -no_init -exit flow/checks/spare_spread.tcl || failed="$$failed spare-spread"; \
 	$(MAKE) shift-timing || failed="$$failed shift-timing"; \
 	if ! $(MAKE) register-skew; then \
 	  if grep -q "^register_skew " signoff/pending; then open="$$open register-skew"; \
@@ -267,7 +277,7 @@ eco-budget: $(BUILD)/6_final.gds
 	@grep "^eco budget:" $(LOGS)/eco_budget_900.log
 
 # Continuous integration
-ci: model-test function metal-sim metal-cross place floorplan-check vt-share four-state early
+ci: model-test function metal-sim metal-cross place floorplan-check spare-spread vt-share four-state early
 
 # Release bars of both revisions, against the figures committed in runs/signoff.csv
 release:

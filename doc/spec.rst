@@ -705,6 +705,298 @@ repair. To close the gap, sign-off of both revisions includes a post-route shift
 ``scan_en`` free and extracted parasitics at SS and FF. That run must fail on any setup or hold
 violation and on any scan flop that has no clock.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a functional fix found after tape-out can be wired on the
+metal layers alone. The spares stand in groups among the logic. Every logic cell has a complete
+group within 30 um and a spare flop within 60 um, both measured as Manhattan distance to the
+farthest cell concerned. ``flow/scripts/spares.tcl`` adds the groups in the placement stage,
+right after global placement and ahead of scan stitching, and ``flow/dlt/spares.tcl`` holds the
+contents and distances that it uses. ``make spare-spread`` checks the placed block, and with
+``DLT_ODB`` set it checks any later database, such as the final one.
+
+Groups
+~~~~~~
+
+Each group holds the fifteen cells below, all LVT and all from the cells that the flow may use,
+so the ``xp`` and ``x1p`` sizes are not among them. The kit has no mux cell, so the mux is an
+``AO22x1`` with one of the group's inverters on its select. Each kind is the smallest size that
+the flow allows, because a fix drives a local net within the group's reach. The buffers are the
+exception, since they must repeat a wire across the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 10 48
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+     - Use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - low
+     - Polarity of a new term, the select of the mux, the inverted zero test below
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - high
+     - Product terms, the combining gate of a zero test
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - high
+     - Gating a register output with an enable
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - low
+     - Sum terms, a clear or a hold condition
+   * - ``nor3``
+     - ``NOR3x1_ASAP7_75t_L``
+     - 1
+     - low
+     - Zero test of three bits, or a second NOR2 with one input left tied
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - low
+     - Set or clear term on a state bit in one stage
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - low
+     - Condition with an override in one stage
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - low
+     - 2-input mux
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 2
+     - low
+     - Repeaters for a long wire, see `Spacing`_
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     -
+     - Drive the tied inputs, and give a fix its constants
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1, in some groups
+     - low
+     - A new state bit or a retimed signal, see `Spare flops`_
+
+A cell is named ``spare_<group>_<kind>_<n>`` and the tie nets ``spare_<group>_low`` and
+``spare_<group>_high``. Every input is tied to a tie cell of its own group. The inputs of NAND2 and
+AND2 are tied high and all others low. That is the level at which an input does not control its
+gate, or for the AOI, OAI and mux cells its first-stage OR term, so a fix can use fewer inputs
+than the cell has and leave the others tied. A NOR3 with one input left low is a NOR2, and an
+AO22 with one term left low is an AND2. Every output rests at a constant.
+
+One fix is already foreseen. It stops a bank's hint pushes while the 6-bit hot threshold
+(``THRESHOLDS[13:8]``) is 0. It needs two NOR3, a NAND2 and an inverter for the threshold test,
+and four 2-input AND gates that gate the bank's four ``hint_push`` bits with its result. Two groups
+together hold two NOR3, four NAND2, four inverters and four AND2, so the two groups nearest a
+bank's hint logic can take its fix. On the first tree built with spares, the two groups nearest
+the centre of a bank's hint FIFO lay within the distances below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Bank
+     - Hint FIFO centre (um)
+     - Nearest group (um)
+     - Second group (um)
+   * - 0
+     - (78.0, 109.4)
+     - 12.5
+     - 29.3
+   * - 1
+     - (124.6, 102.4)
+     - 14.8
+     - 20.3
+   * - 2
+     - (93.5, 87.5)
+     - 17.4
+     - 24.3
+   * - 3
+     - (157.7, 95.3)
+     - 10.9
+     - 22.7
+
+Count
+~~~~~
+
+A group holds 15 cells, and 14 groups hold a flop as well. The first placement with spares has
+45 groups, which is 689 cells, or 1.7% of the about 39,700 logic cells of the final block. The
+count follows from the spacing below, and the reach of 30 um is the shortest that keeps the spares
+under 2% of the logic cells. The table applies the same placement rule to the placed block of
+the run without spares, which is why its count for 30 um differs a little from the run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - Reach (um)
+     - Groups
+     - Flops
+     - Spare cells
+     - Share of logic
+     - Wire of one inserted gate at SS (ps)
+   * - 20
+     - 111
+     - 31
+     - 1,696
+     - 4.3%
+     - 31
+   * - 25
+     - 68
+     - 20
+     - 1,040
+     - 2.6%
+     - 40
+   * - 30
+     - 48
+     - 14
+     - 734
+     - 1.8%
+     - 49
+   * - 35
+     - 41
+     - 11
+     - 626
+     - 1.6%
+     - 59
+   * - 40
+     - 34
+     - 9
+     - 519
+     - 1.3%
+     - 68
+
+Spacing
+~~~~~~~
+
+A fix that inserts a spare gate cuts an existing net near its load, runs it to the group, and
+runs the spare's output back. Both wires are up to one reach long and run on M2 and M3. The
+platform's RC values give M2 46.2 ohm/um and 0.185 fF/um and M3 36.3 ohm/um and 0.154 fF/um,
+about 41 ohm/um and 0.17 fF/um together. An x1 gate at SS (``NAND2x1_ASAP7_75t_L``, 20 ps input
+slew) slows by 5.1 ps/fF rising and 3.3 ps/fF falling, 4.2 ps/fF on average. A wire of L um
+therefore adds
+
+.. math::
+
+   t = 4.2\ \mathrm{ps/fF} \cdot 0.17\,L + \tfrac{1}{2} \cdot 41 \cdot 0.17\,L^2\ \mathrm{fs}
+
+which is 21.4 + 3.2 = 24.6 ps at 30 um, and both wires of an inserted gate add 49 ps. With the
+spare's own delay of about 20 ps, an inserted gate costs about 70 ps of setup at SS. On the tree
+stage of the first run with spares, 90% of the register data inputs (scan inputs and scan
+enables left out) had at least 100 ps of setup slack at SS, and 99% at least 50 ps. A fix of one
+gate therefore fits on most paths without other changes. Hold is not at risk, because the detour
+only adds delay, about half as much at FF as at SS.
+
+The groups are placed 4 um inside the reach, which covers the group's own size and its
+legalization. A group is laid out in rows of 2.5 um and moved by up to 5 um to a spot where the
+cut rows hold it whole, so that no group straddles a macro halo or the keep-out. Cells that
+global placement leaves over a macro until legalization are not taken as places. The first
+placement with spares moved 3 groups by 0.7 um at most, met the reach with 1.9 um to spare, and
+its widest group spans 3.3 um between its farthest cells.
+
+The buffers serve a wire across the core, which is 244 x 195 um, up to about 440 um Manhattan. A
+``BUFx4`` adds 1.1 ps/fF at SS, and with 33 ps of its own, a repeater every 60 um on M2 and M3
+(10.2 fF of wire and 0.5 fF of the next input) costs about 57 ps a stage, close to the 1 ps/um
+that `Merge loop timing`_ allows a repeated hop. Its output slews at about 40 ps. Every group has
+another within 50 um, so such a wire finds a buffer in every stage, and the whole crossing takes
+about 420 ps. A ``BUFx8`` would save about 5 ps a stage but loads the stage before with 0.82 fF
+instead of 0.53 fF.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is clocked from a leaf of the ``clk`` tree. Its clock pin sits on ``clk`` when the
+tree is built, and the tree builder takes it as an ungated register. A flop whose clock is tied
+costs nothing, but a fix could use it only by adding a sink to the tree, which the frozen tree of
+the ECO does not allow. A flop on a leaf is clocked on every cycle, and so it costs power.
+
+``DFFHQNx1_ASAP7_75t_L`` takes 0.608 fJ from its clock pin on each edge pair at TT with a 20 ps
+clock slew, ``D`` low and ``QN`` high, in each of the Liberty's ``VDD`` and ``VSS`` tables, and
+OpenSTA adds the two to 1.24 uW at 1.0 GHz. Its 0.49 fF pin and about 0.5 fF of leaf wire add
+0.49 uW of switching in the leaf driver. A spare flop thus costs about 1.7 uW. The clock network
+may grow by at most 1% of its 5.47 mW, 55 uW for all spares together, and a flop in each of 45
+groups would take 77 uW. The flops are therefore placed by a second covering of the logic, with
+a reach of 60 um over the group places, which gives 14 flops and about 24 uW. A flop drives and
+is driven over a whole cycle, so its longer reach costs two hops of about 55 ps each at SS, which
+the cycle can take.
+
+On the first tree built with spares, OpenSTA put 17.4 uW at TT in the 14 spare flops' clock pins
+and 4.9 uW in the leaf drivers for their load, 22.3 uW together. Sign-off counts the first part
+as sequential power, so its clock figure sees about 5 uW of them. The tree as a whole is built
+again on any change of the placement, and in the same estimate it came out 40 uW above the tree
+without spares, most of which is that variation and not the spares' load. The spare flops'
+clock arrivals at SS lay between 355 and 377 ps, inside the spread of the other registers, so
+they do not set the register skew.
+
+Repair, scan and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare except the flop is ``dont_touch``, and so are the tie nets, so that repair neither
+resizes nor removes a spare nor buffers a tie net for its fanout. The flop stays free, because
+the tree builder stops with ODB-0370 on a ``dont_touch`` register. ``global_connect`` skips
+``dont_touch`` cells, so the script connects the supplies first. No step of the flow removes an
+unloaded spare, and ``make spare-spread`` finds all of them complete on the placed block and on
+the tree stage's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Subject
+     - Treatment of the spares
+   * - Scan
+     - The spares are added before the chains are stitched. ``DFFHQNx1`` has no scan input and the
+       stitching takes only ``SDFH`` flops, so no spare joins a chain. A fix that uses a spare flop
+       adds a flop outside the chains, whose faults the scan test then misses.
+   * - Equivalence
+     - A spare drives nothing, so it is no compare point, and sign-off needs no entry for it.
+   * - Four-state run
+     - ``make four-state`` runs on the synthesized netlist, which has no spares. On the final
+       netlist the spares reach no port, and the spare flop is unknown only until its first clock
+       edge, after which ``QN`` stays high.
+   * - Vt
+     - LVT, the flow's first Vt, so that a fix is as fast as the logic around it. The Vt is an
+       implant layer and cannot change after tape-out. The spares add no SLVT cells, and the SLVT
+       share of the tree stage's instances is 10.4% with them and 10.6% without.
+   * - Power
+     - The spare gates do not switch and add only their leakage. OpenSTA's vectorless estimate
+       takes the tie nets as switching and gives the spare gates and ties 53 uW at TT. With the
+       workload's activity the tie nets are constant.
+
+``make spare-spread`` counts as logic every placed core cell except the spares, ties, taps, fill
+and clock cells. Clock cells are the clock gates and the cells that drive a clock net. A fix never
+rewires the frozen tree, and the registers that the clock cells drive are counted themselves. A
+group is complete when it holds every kind in its count, each cell placed, each input on its own
+group's tie at the level above, and each cell other than the flop ``dont_touch``. A spare flop
+must have its data input on its group's low tie and its clock on ``clk`` or on a clock net. The
+check prints the count, the mix, the groups, the widest group and the worst distances, and ends on
+a PASS or FAIL line. It fails on a logic cell without a complete group within 30 um or a spare flop
+within 60 um, on a faulty group, and on a database it cannot read. ``tests/spares/run_broken``
+removes the group nearest the south-west corner of the core from a copy and expects the check to
+fail.
+
+Using a spare
+~~~~~~~~~~~~~
+
+An ECO that uses a spare first clears ``dont_touch`` on the cell and on its tie nets, since odb
+refuses to connect to or disconnect from a ``dont_touch`` net (ODB-0372 and ODB-0373). It then
+moves the inputs that the fix needs from the tie to their nets and connects the output. The cell
+keeps its place, so the base layers stay as they are. A spare flop is already a sink of the tree,
+so using it adds no clock cell and no sink.
+
 Static IR drop
 --------------
 

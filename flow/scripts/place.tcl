@@ -19,6 +19,9 @@ check_constraints $report_dir/place_check_setup.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Add the spare groups among the placed logic, ahead of scan so that no spare joins a chain
+source flow/scripts/spares.tcl
+
 # Stitch the chains by location and rebuild the scan enable as a tree
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/scan_enable.tcl

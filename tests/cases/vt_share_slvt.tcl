@@ -9,14 +9,15 @@ set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [con
 set slvt [llength [lsearch -all -glob [lmap inst $cells {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
 set wanted [expr {int(ceil(0.40 * [llength $cells]))}]
 
-# Swap LVT and RVT logic cells to their SLVT masters
+# Swap LVT and RVT logic cells to their SLVT masters, passing over the dont_touch spares,
+# which odb refuses to swap
 set swapped 0
 foreach inst $cells {
   if {$slvt >= $wanted} {
     break
   }
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
     continue
   }
   set fast [$db findMaster ${stem}SL]
