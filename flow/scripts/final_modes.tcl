@@ -46,7 +46,7 @@ if {![info exists ::env(DLT_MODE)]} {
   close $channel
   unset ::env(DLT_MODE) ::env(DLT_CORNER)
   puts "Writing $summary"
-  return
+  exit 0
 }
 
 # Read one corner, the block, its parasitics, then the mode's constraints with scan_en held
