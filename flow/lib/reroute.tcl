@@ -118,41 +118,73 @@ proc reroute_nets {net_names drc_report log_file {all_wires 0}} {
   }
   puts "Reroute: [llength $net_names] changed nets, $unrouted nets without wires to route in detail"
 
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $drc_report
-    if {![catch {tee -file $log_file [list detailed_route -output_drc $drc_report -verbose 1]} message options]} {
+  # Route in detail. Where violations remain, the nets that the report names lose their wires and
+  # are routed again, up to three rounds in all.
+  for {set round 1} {1} {incr round} {
+    for {set attempt 1} {1} {incr attempt} {
+      file delete -force $drc_report
+      if {![catch {tee -file $log_file [list detailed_route -output_drc $drc_report -verbose 1]} message options]} {
+        break
+      }
+      set channel [open $log_file r]
+      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+      if {$attempt > 3 || [llength $pins] == 0} {
+        return -options $options $message
+      }
+      foreach {line pin} $pins {
+        set net [reroute_pin_net $pin]
+        if {$net eq "NULL"} {
+          error "DRT-1231 on pin $pin, which has no net"
+        }
+        puts "Reroute: pin $pin has no access point, destroying the wire of [$net getName]"
+        reroute_destroy_wire $net
+      }
+    }
+
+    # The router writes the report only when violations remain, so take its last count from the log
+    set channel [open $log_file r]
+    set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} [read $channel]]
+    close $channel
+    if {[llength $counts] == 0} {
+      error "detailed_route left no violation count in $log_file"
+    }
+    set violations [lindex $counts end]
+    if {[file exists $drc_report]} {
+      set channel [open $drc_report r]
+      set violations [expr {max($violations, [regexp -all -line {^\s*violation type:} [read $channel]])}]
+      close $channel
+    }
+    if {$violations == 0 || $round >= 3} {
       break
     }
-    set channel [open $log_file r]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {$attempt > 3 || [llength $pins] == 0} {
-      return -options $options $message
+    set again [reroute_report_nets $drc_report]
+    if {[llength $again] == 0} {
+      break
     }
-    foreach {line pin} $pins {
-      set net [reroute_pin_net $pin]
-      if {$net eq "NULL"} {
-        error "DRT-1231 on pin $pin, which has no net"
-      }
-      puts "Reroute: pin $pin has no access point, destroying the wire of [$net getName]"
-      reroute_destroy_wire $net
+    puts "Reroute: $violations violations left, destroying the wires of [llength $again] nets they name"
+    foreach name $again {
+      reroute_destroy_wire [$block findNet $name]
     }
-  }
-
-  # The router writes the report only when violations remain, so take its last count from the log
-  set channel [open $log_file r]
-  set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} [read $channel]]
-  close $channel
-  if {[llength $counts] == 0} {
-    error "detailed_route left no violation count in $log_file"
-  }
-  set violations [lindex $counts end]
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report r]
-    set violations [expr {max($violations, [regexp -all -line {^\s*violation type:} [read $channel]])}]
-    close $channel
   }
   return $violations
+}
+
+# Signal nets named in a detailed router's violation report
+proc reroute_report_nets {drc_report} {
+  if {![file exists $drc_report]} {
+    return {}
+  }
+  set channel [open $drc_report r]
+  set names [regexp -all -inline {net:(\S+)} [read $channel]]
+  close $channel
+  set found {}
+  foreach {match name} $names {
+    if {$name ni {VDD VSS} && $name ni $found} {
+      lappend found $name
+    }
+  }
+  return $found
 }
 
 proc reroute_destroy_wire {net} {
