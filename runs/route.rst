@@ -371,3 +371,47 @@ FF with 3 hold buffers. The spread of the register clocks grew from 41.9 ps at t
    Timing at route, slow corner: setup WNS 8.5 ps, hold WNS -0.5 ps
    Timing at fix, slow corner: setup WNS 5.2 ps, hold WNS 27.0 ps
    Timing at fix, fast corner: setup WNS 292.2 ps, hold WNS 10.3 ps
+
+Release 1.3 trials
+------------------
+
+Run signoff-7 (commit ade34d5, no spare cells yet) was the first with the port reference taken on
+each stage's own parasitics and with setup repaired to 35 ps at global routing. Global routing
+(groute-10) reached +36.2 ps at SS, with hold +21.8 ps at SS and +15.0 ps at FF, after 577 hold
+buffers at the tree and 466 in the two rounds of global routing. Detailed routing (route-8) lost
+10.6 ps of setup and left hold -5.8 ps at SS on extracted wires.
+
+.. code-block:: text
+
+   Timing at groute, slow corner: setup WNS 36.2 ps, hold WNS 21.8 ps
+   Timing at route, slow corner: setup WNS 25.6 ps, hold WNS -5.8 ps
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+     'g_bank\[1\].u_bank.rd_q_hit\[3\]$_DFF_P_/QN' and net '_08293_' at grid (141645, 139935):
+     found route to 1 pins, expected 6
+
+The routed repair (fix-10) stopped in its first setup move. Its buffering builds a tree from the
+net's global route, and the route of one net reached one of its six pins, also after a full new
+global route of the block. The routed repair now sizes cells and swaps their Vt only
+(``-skip_buffering -skip_gate_cloning``). Run again so on route-8's database, it resized 3 cells,
+added 8 hold buffers, routed 27 nets again and closed at setup +31.8 ps and hold +15.8 ps at SS
+and +11.4 ps at FF in 22.9 minutes.
+
+The worst path after global routing shows how the setup is lost to the clocks. It runs inside
+bank 3 from ``u_flush_fifo.occupied[0]`` to a data flop of a flush FIFO entry. The launch leaf
+is a ``BUFx8`` with nine flops, late at 370.4 ps with the late derate. The capture flop hangs on
+a copy of its entry's clock gate with three flops (1.7 fF), which sits right on a level-7 tree
+net and gives its edge at 300.9 ps with the early derate. The 5% OCV on the branches below the
+common buffer takes about 33 ps, and clock reconvergence pessimism gives back 21.7 ps. Light gate
+copies are the earliest sinks of the tree: at the tree stage of signoff-7 the 481 registers on
+gate copies with at most four sinks arrived at 364.4 ps on average and 348.2 ps at the earliest,
+against 368.3 ps and 349.1 ps for the gate copies with 9 to 16 sinks. The tree delays a leaf only
+when it is more than 12 ps early and a buffer brings it nearer the mean, so such a leaf can stay
+up to 12 ps early on estimated wires, and the routed wires move it again. The repair margin at
+global routing covers this loss instead of the tree.
+
+.. code-block:: text
+
+        9    9.2   23.3   44.1  369.4 ^ clkbuf_leaf_537_clk/Y (BUFx8_ASAP7_75t_L)
+       10   23.7   28.8   31.1 1270.1 ^ clkbuf_7_90_0_clk/Y (BUFx16f_ASAP7_75t_L)
+        3    1.7   25.5   30.7 1300.9 ^ g_bank[3].u_bank.u_flush_fifo.g_entry[2].u_gate.u_icg_6/GCLK (ICGx1_ASAP7_75t_L)
+                              21.7 1292.6   clock reconvergence pessimism
