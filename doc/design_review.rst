@@ -434,3 +434,146 @@ scan hop between two reordered chain members, and the frozen tree of the ECO rev
        macros.
      - None (figures of run signoff-5).
      - Fixed in the specification.
+
+Spare cells and the metal revision of release 1.3
+-------------------------------------------------
+
+Release 1.3 adds spare cell groups to the base and plans a metal-only revision, ``dlt_metal``,
+in which a hot threshold of 0 turns hints off (*Deneb-DLT specification*, sections Spare cells
+and Metal revision, and *Deneb-DLT interface*, section Metal revision). The changed plan was
+reviewed on paper with only the requirements, the specification and the interface as input. No
+run was made for the review. The cases worked were the fix's timing at SS from the configuration
+copy to four banks, a spare group's reach from the cells the fix touches, scan, equivalence, the
+four-state run and the SLVT share with spares, the frozen checks of both ECO revisions on a base
+with spares, and a configuration transfer landing while hint records are queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 20 24 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The fix's budget at SS totals 925 ps, but it takes 170 um of wire where bank 3's hint
+       FIFO lies 190 to 220 um from the copy, and it leaves out the wire between two groups,
+       the output wire of each inserted gate, the clock OCV and the 40 ps setup of the merge
+       loop's flops. Corrected, the path could miss by 65 to 125 ps.
+     - High
+     - Time the fix on the routed base with extracted wires, as the metal revision's own run
+       does, before the revision is released.
+     - Timing of ``dlt_metal`` at SS and FF in its sign-off.
+     - Open. ``dlt_metal`` has not been built in this release yet.
+   * - E2
+     - The budget ends at the FIFO's entry and occupancy flops, but the push also decides the
+       enables of the FIFO's leaf clock gates and may reach ``HINT_DROPS``.
+     - Medium
+     - Time every endpoint of the gated push terms.
+     - Timing of ``dlt_metal`` in its sign-off, which times every endpoint.
+     - Open, with E1.
+   * - E3
+     - The skew line of the budget takes 55 ps from release 1.2, against the 35 ps target.
+     - Low
+     - None to the target. The budget uses the measured skew, since the target is missed.
+     - Register skew of the base in ``make signoff``.
+     - Stands. The target is listed as missed in signoff/pending.
+   * - E4
+     - The fix taps the threshold nets near each hint FIFO, but those nets end at the hot
+       compare in the tag channel, 34 to 70 um east of the FIFOs of banks 0 and 2.
+     - Medium
+     - The ECO script picks spares by distance from the cells it connects and reports each new
+       wire's length.
+     - The metal ECO's report of new wires.
+     - Open, with E1.
+   * - E5
+     - Each group holds one NOR3 and two AND2, so a bank's fix needs two groups, but the spread
+       check guarantees only one complete group within 30 um of each cell.
+     - Medium
+     - The specification gives the distances of the two nearest groups of each FIFO from the
+       closing run. A second group can sit up to 50 um further.
+     - ``make spare-spread`` and the metal ECO's report.
+     - Open. A group that holds a whole bank's fix was not added in this release.
+   * - E6
+     - The second group of bank 0 and the nearest of bank 2 can be the same group, which holds
+       one NOR3 for both fixes.
+     - Medium
+     - The ECO script takes each spare once and fails when a bank finds no free cell of a kind.
+     - The metal ECO's report of the spares used.
+     - Open, with E1.
+   * - E7
+     - The flops have only ``QN``, so a push term may exist only inverted, and the recipe then
+       needs an inverter and a NAND2 per way.
+     - Medium
+     - The ECO script derives the polarity from the netlist and uses the AOI21 or OAI21 of a
+       group where a fifth NAND2 is needed.
+     - Equivalence of ``dlt_metal`` against the patched RTL.
+     - Open, with E1.
+   * - E8
+     - The reach is Manhattan distance, but M2 and M3 are blocked over the keep-out, which
+       lies about 1 um from the hint FIFOs of banks 0 and 2.
+     - Low
+     - The metal ECO's wires are measured as routed.
+     - The metal ECO's report of new wires.
+     - Open, with E1.
+   * - E9
+     - The flop column of the count table follows a flop reach of twice the group reach, not
+       the fixed 60 um.
+     - Low
+     - Correct the column or state the rule it used.
+     - None (a figure of the plan).
+     - Open.
+   * - E10
+     - A used spare flop has no scan input and no reset, and the four-state run sees only the
+       synthesized netlist.
+     - Low
+     - The four-state run also runs on the final netlist in ``make signoff``. A fix that needs
+       state must reset it from spare gates.
+     - ``make signoff`` (four-state on the final netlist).
+     - The four-state run on the final netlist is part of ``make signoff``.
+   * - E11
+     - Nothing in ``dlt_eco``'s frozen checks keeps the spares, and the metal fix is planned only
+       on the base.
+     - High
+     - Run the spread check on ``dlt_eco``'s final database, and state which revision carries
+       the hint change.
+     - ``make spare-spread DLT_ODB=`` on ``dlt_eco``.
+     - Open. ``dlt_eco`` does not carry the hint change in release 1.3, and the spread check was
+       not run on it in this release yet.
+   * - E12
+     - The metal revision's frozen rule was not stated, and the spread check fails on it by
+       design once spares are used.
+     - Medium
+     - ``dlt_metal``'s sign-off configuration keeps ``base_layers``, the clock tree, ports, pins
+       and outline. The spread check is not run on it.
+     - The ``frozen`` check of ``dlt_metal``.
+     - Open, with E1.
+   * - E13
+     - In the netlist the drop count may take the push term from another branch than the one
+       the fix cuts, so ``HINT_DROPS`` could still count at a threshold of 0.
+     - Medium
+     - Cut every fanout of the push term, and prove it.
+     - Equivalence of ``dlt_metal`` and its patched testbench run ``hints_off`` on its final
+       netlist.
+     - Open, with E1.
+   * - E14
+     - The count of 20 held records relies on the east strip's hint transfer register taking a
+       queue credit, which the specification does not state.
+     - Low
+     - State the credit in the specification.
+     - The patched run ``hints_off`` (exactly 20 held records leave).
+     - The run passes on the patched RTL. The text is open.
+   * - E15
+     - The testbench window for turning hints back on is not defined.
+     - Low
+     - Close the check at the ring write of a nonzero threshold.
+     - The patched run ``hints_off``.
+     - Open.
+   * - E16
+     - ``HINT_DROPS`` is said to settle 30 ``ring_clk`` cycles after the write, with no margin.
+     - Low
+     - Quote 31 cycles or state that the last count lands at the edge.
+     - The patched run ``hints_off``.
+     - Open.
