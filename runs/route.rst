@@ -415,3 +415,16 @@ global routing covers this loss instead of the tree.
        10   23.7   28.8   31.1 1270.1 ^ clkbuf_7_90_0_clk/Y (BUFx16f_ASAP7_75t_L)
         3    1.7   25.5   30.7 1300.9 ^ g_bank[3].u_bank.u_flush_fifo.g_entry[2].u_gate.u_icg_6/GCLK (ICGx1_ASAP7_75t_L)
                               21.7 1292.6   clock reconvergence pessimism
+
+Run signoff-8 (commit 92a97ec with the flow of 0b94d3e) added the spare groups and kept the
+margins. The tree stage (cts-27) put 655 hold buffers in and left setup +1.4 ps at SS. Global
+routing (groute-11) repaired from -31.8 to +35.6 ps with 346 hold buffers. Detailed routing
+(route-9) lost 22.9 ps of setup, more than route-8's 10.6 ps, and the routed repair (fix-11)
+resized 4 cells, 3 of them to a faster Vt, added 2 hold buffers and closed at +34.4 ps.
+
+.. code-block:: text
+
+   Timing at groute, slow corner: setup WNS 35.6 ps, hold WNS 26.5 ps
+   Timing at route, slow corner: setup WNS 12.7 ps, hold WNS 5.7 ps
+   Timing at fix, slow corner: setup WNS 34.4 ps, hold WNS 27.3 ps
+   Timing at fix, fast corner: setup WNS 314.1 ps, hold WNS 9.9 ps

@@ -769,3 +769,15 @@ Sign-off runs on the sources and the placed database:
      - c615fae (flow inputs of 649b6e0)
      - ``make release THREADS=8`` on the blocks of signoff-6
      - Both SIGNOFF PASS: base 29 checks passed, ECO revision 30; the record check reproduced the committed figures of both. Record in runs/signoff.rst
+   * - signoff-7
+     - ade34d5
+     - ``make signoff THREADS=8`` in a fresh clone with an empty build folder (synth-7 to final-7, eco-5)
+     - Stopped in the routed repair (fix-10, RSZ-0074) and run on with the sizing-only repair: setup +31.8 ps at SS, hold +11.4 ps at FF. The ECO left 2 router violations, so ``make signoff`` stopped before sign-off. Sign-off's timing, run by hand, matched the flow's in ``func``. Record in runs/signoff.rst
+   * - rep-1 to rep-9
+     - 18650d2
+     - Placement and tree stage repeated in several build paths and settings
+     - ``optimize_mirroring`` follows the build path, and without it the databases repeat. Record in runs/cts.rst
+   * - signoff-8
+     - 92a97ec (flow inputs of 0b94d3e)
+     - ``make signoff THREADS=8`` in a fresh clone with an empty build folder (synth-8 to final-8, eco-6)
+     - The ECO left 3 router violations, so ``make signoff`` stopped. The base, judged by hand with ``--record``: setup +34.4 ps at SS, hold +9.95 ps at FF, 80.39 mW. The spare spread check fails by 2.1 um. Record in runs/signoff.rst

@@ -9,17 +9,19 @@ ring on its own 100 MHz clock, full scan and clock gating.
 
 ![Layout of the base revision](runs/layout.png)
 
-The picture shows the final block of run final-6 with the fill taken out (`make picture`): the
+The picture shows the final block of run final-8 (run signoff-8, with spare cells) with the fill taken out (`make picture`): the
 twelve macros in two bands with their channels, the keep-out (red) west of the middle, the cells
 (blue), events entering on the west edge, flush and hint ports on the east edge and the register
 ring on the south edge. The routed picture with fill is [runs/route.png](runs/route.png).
 
 ## Status
 
-**Release 1.2's sign-off did not reproduce.** `make signoff THREADS=8` was run again from a fresh
-clone of commit 18650d2 on another machine, with an empty build folder and an empty HOME and only
-`PATH`, `FLOW_HOME` and `PYTHON_EXE` set. It took 148 minutes and exited 2 with `make signoff:
-failed: signoff shift-timing eco-signoff`:
+**Release 1.3 is under way and not released. Release 1.2's sign-off did not reproduce.** The
+release 1.2 commit is still the last release in the table below.
+
+`make signoff THREADS=8` was run again from a fresh clone of commit 18650d2 on another machine,
+with an empty build folder and an empty HOME and only `PATH`, `FLOW_HOME` and `PYTHON_EXE` set.
+It took 148 minutes and exited 2 with `make signoff: failed: signoff shift-timing eco-signoff`:
 
 - `dlt` and `dlt_eco` both ended SIGNOFF FAIL on slack, with 26 and 27 checks passed. Hold at SS
   failed in `func` and in `shift` by -3.94 ps on one of 18,661 endpoints, `scan_in[10]` to
@@ -27,41 +29,40 @@ failed: signoff shift-timing eco-signoff`:
   -3.2 ps.
 - The flow's own timing of that block read setup +14.4 ps and hold +9.8 ps at SS, so the flow
   missed the hold failure that sign-off found.
-- The figures differed from runs/signoff.csv: setup +14.4 ps (+5.2), cell area 6,461.27 um2
+- The figures differed from release 1.2's: setup +14.4 ps (+5.2), cell area 6,461.27 um2
   (6,470.28), power 80.37 mW (80.46), wire length 426,395 um (426,688). The synthesized cell
   count was equal (37,853).
-- The tree stage had already parted from run cts-24: its scan reorder line and its 577 hold
-  buffers (616 in signoff-6) differ.
+- The tree stage had already parted from run cts-24 (577 hold buffers at the tree against 616).
 
-Two causes are known. The flow chose the port reference register before it had the stage's
-parasitics, while sign-off chooses it on the extracted wires, so the flow repaired the port paths
-against another register. And the placement or tree stage does not repeat its result from the
-same inputs. Until a clean run passes again, release 1.2 stands as signed off only by run
-signoff-6, which the reproduction did not confirm.
+Both causes are found and fixed in the flow (runs/cts.rst, runs/route.rst):
 
-**Release 1.2. Both revisions pass sign-off. Three targets of the release are missed.**
-The release 1.2 commit is named in the release table below. Its figures come from run signoff-6
-at commit 649b6e0. That run was one `make signoff THREADS=8` in a fresh clone with an empty build
-folder. It built the base from synthesis to GDS, then the ECO revision and the hand-off views of
-both, and judged them in 118 minutes. Each macro is now clocked through a gate enabled
-by its chip enable. The scan chains are reordered on the clock tree, and the tree is balanced
-with shorter moves (*Deneb-DLT specification*, section Clocking).
+- The flow chose the port reference register when it read the SDC, before the stage's
+  parasitics, while sign-off reads its SPEF first. Every stage now reads the constraints after
+  its parasitics. The final stage also times the block in sign-off's modes, one corner a session
+  (`flow/scripts/final_modes.tcl`). On the block of run signoff-8 it names sign-off's reference
+  pins in `func` at SS and FF and gives its worst setup and hold there to within 0.01 ps.
+- `optimize_mirroring` gave another placement whenever the length of the build path changed
+  (runs rep-1 to rep-9). It is no longer run. Placement and tree stage now repeat exactly with
+  build paths of 26 and 62 characters.
 
-- Base `dlt`: SIGNOFF PASS, 28 checks passed. Setup +5.2 ps at SS (+47.2 ps in release 1.1),
-  hold +4.0 ps at FF, clock slew 36.64 ps at TT, port skew 21.3 ps, IR drop 1.05%, DRC and LVS
-  pass. Power at TT is 80.5 mW (104.5 mW).
-- ECO revision `dlt_eco`: SIGNOFF PASS, 29 checks passed, the frozen check among them (no cell added, moved or resized, clock tree, ports and outline kept, hint pins excepted).
-- Every own check passes and fails on its broken input, except the register skew check. It fails
-  at 51.4 ps against the specification's 35 ps and stands in signoff/pending, so `make signoff`
-  ends "open, listed in signoff/pending: register-skew".
-- `signoff run --release` on both revisions (run release-4, `make release`): SIGNOFF PASS for
-  both, with the record check reproducing the committed figures.
-- Missed and listed in signoff/pending:
-  - the register skew (51.4 ps at SS, 44.8 ps in sign-off's own figure, against 35 ps)
-  - the clock network power at TT (5.47 mW against release 1.0's 4.19 mW)
-  - the setup aim of the release (+5.2 ps against +30 ps)
+Run signoff-8 is the first run of the release 1.3 base, with 45 spare cell groups (689 cells),
+setup repaired to 35 ps at global routing and on the routed block, and the scan shift check by
+position. It was `make signoff THREADS=8` at commit 0b94d3e's flow in a fresh clone with an
+empty build folder. Its base passes sign-off, but the run is not a release:
 
-  With these open, the design is not signed off against all of its own targets.
+- Base `dlt`: SIGNOFF PASS, 28 checks passed, recorded with `--record` (the sign-off command was
+  run by hand on the run's block, see below). Setup +34.4 ps at SS, hold +25.8 ps at SS and
+  +9.95 ps at FF, power 80.39 mW at TT with 5.36 mW in the clock network, register skew 51.3 ps
+  in `make register-skew`, 1,003 hold buffers.
+- `make signoff` itself stopped before sign-off: the I/O ECO (`make eco`) left 3 detailed router
+  violations at two hint pins after three routing rounds, so `dlt_eco` was not built and is not
+  signed off in this run. The same two hint nets failed in run signoff-7.
+- The spread check of the spare cells fails on the final block: 2 buffers added by repair after
+  placement lie 32.1 um from a complete group, against the 30 um reach.
+- The metal revision `dlt_metal` has its RTL, reference model and testbench patches, which pass
+  and cross-check in CI (`make metal-sim metal-cross`), but its layout ECO is not built yet.
+- The flow's shift mode timing differs from sign-off's by up to 6.6 ps (setup) and 5.1 ps (hold),
+  because OpenSTA passes no clock through a clock gate whose test enable is held at 1.
 
 ## Releases
 
@@ -81,6 +82,31 @@ without the port's valid (commit 05aae81, from the ECO budget run of the second 
 clock is gated by its chip enable (commit 649b6e0). Run signoff-5's power table put 32.3 mW of
 Liberty clock energy on the twelve macro clock pins at every edge, while the workload enables a
 macro on 22 to 36% of the cycles.
+
+## Release 1.3 targets so far
+
+The job of release 1.3 set these targets. The figures come from run signoff-8 (commit 92a97ec
+with the flow inputs of 0b94d3e) unless the row says otherwise, with release 1.2's figure
+(signoff-6) in brackets. Runs are recorded in [runs/signoff.rst](runs/signoff.rst),
+[runs/route.rst](runs/route.rst) and [runs/cts.rst](runs/cts.rst).
+
+| Figure | Required | Result | Met |
+|---|---|---|---|
+| Flow's final timing against sign-off's, base, SS and FF | same port reference pin, worst setup and hold within 1 ps in sign-off's modes | `func`: same pins, equal to 0.01 ps at SS and FF. `shift`: other pin at SS, up to 6.6 ps apart | `func` yes, `shift` no |
+| Repeat of placement and tree stage at `THREADS=8` | the same database | the same MD5 with build paths of 26 and 62 characters (rep-8, rep-9, flow without `optimize_mirroring`) | yes |
+| Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +34.4 ps (+5.2 ps) | yes, aim no |
+| Hold WNS at SS and FF, every revision | at least 0 | base +25.8 ps and +9.95 ps (+17.9, +4.0). `dlt_eco` and `dlt_metal` not built | base yes |
+| Register skew at SS, own check | at most 51.4 ps (35 ps target stands) | 51.3 ps | yes, 35 ps no |
+| Hold buffers, all stages | at most 1,140, aim 1,069 | 1,003 (655, 346, 2) | yes |
+| Power at TT | at most 81.3 mW | 80.39 mW (80.5) | yes |
+| Clock network power at TT | at most 5.52 mW (4.19 mW row stands) | 5.36 mW (5.47) | yes, 4.19 mW no |
+| Standard-cell area without spares | at most 6,470.28 um2 | 6,458.37 um2 (6,522.81 with the 64.44 um2 of spares) | yes |
+| Spare cells | count, mix and spacing as derived, spread check passing | 689 cells (1.74%), 45 groups, 14 flops. Spread check passes at placement and fails on the final block by 2.1 um for 2 repair buffers | no |
+| `dlt_metal` base layers, clock tree, ports, pins, outline | unchanged | not built | no |
+| `dlt_metal` function | patched bench passes on RTL and final netlist, cross-checks fail | RTL: 13 patched runs pass, both cross-checks fail as they must (`make metal-sim metal-cross`). Final netlist: not built | RTL only |
+| `dlt_metal` layers changed | recorded per layer, nothing above M5 | not built | no |
+| Throughput and eviction latency, base | unchanged | 1,774 and 2,000 per 1,000 cycles, 7 cycles | yes |
+| Every locked limit: `dlt`, `dlt_eco`, `dlt_metal` | SIGNOFF PASS | `dlt` PASS. `dlt_eco` not built (ECO router violations), `dlt_metal` not built | no |
 
 ## Release 1.2 against release 1.1
 
@@ -107,7 +133,8 @@ final-6, eco-4). Run records are in [runs/cts.rst](runs/cts.rst),
 
 ## Targets and results
 
-Figures come from run signoff-6 at commit 649b6e0 and the flow runs it contained (final-6,
+This table holds release 1.2's figures, the last release. Release 1.3's figures so far are in the
+table above. Figures come from run signoff-6 at commit 649b6e0 and the flow runs it contained (final-6,
 eco-4) unless the row says otherwise, with release 1.1's figure (signoff-5, e4eb51e) in
 brackets where it changed. Runs are listed in [runs/runs.rst](runs/runs.rst), sign-off runs in
 [runs/signoff.rst](runs/signoff.rst), the ECO in [runs/eco.rst](runs/eco.rst) and the worst
@@ -165,25 +192,28 @@ Closed:
 - One uninterrupted `make signoff` from a clean checkout (run signoff-6), with both revisions
   passing sign-off.
 
-Open (each in signoff/pending):
-- Register skew: 51.4 ps at SS on the final block (44.8 ps in sign-off's figure) against the
-  35 ps target, 41.9 ps at the tree stage. The latest registers sit on bank 1 `rd_q` leaf
-  gates up to 44 um from their net's driver. Balancing on the global route's parasitics was not
-  tried.
-- Clock network power at TT: 5.47 mW against release 1.0's 4.19 mW. The tree above the leaves
-  takes the clock on every cycle (3.29 mW, `make power-split`). Larger leaves (run cts-19) and
-  subtrees gated at their roots for the large gates (run cts-21) were tried at the tree stage and
-  not taken, and the 198 delay buffers ahead of early leaves cost 0.62 mW.
-- Setup: +5.2 ps at SS against the release's aim of +30 ps. The worst path crosses from bank 3's
-  flush FIFO to bank 1's. A trial of the routed repair with a 35 ps margin on the same routed
-  block (run fix-9) reached +36.2 ps on extracted wires with 13 cells resized and hold +9.1 ps
-  at FF. It is not in this release, because a new sign-off run from an empty build folder did
-  not fit.
+Open (the first two in signoff/pending):
+- Register skew: 51.3 ps at SS on the final block of run signoff-8 (45.9 ps in sign-off's figure)
+  against the 35 ps target. Balancing on the global route's parasitics was not tried.
+- Clock network power at TT: 5.36 mW in run signoff-8 against release 1.0's 4.19 mW. The tree
+  above the leaves takes the clock on every cycle. Larger leaves (run cts-19) and subtrees gated
+  at their roots for the large gates (run cts-21) were tried at the tree stage and not taken.
+- The I/O ECO leaves 3 detailed router violations at the new north-edge pins of `hint_page[10]`
+  and `hint_page[0]` after three routing rounds (runs signoff-7 and signoff-8), so `dlt_eco` is
+  not built on the release 1.3 base and `make signoff` stops before sign-off.
+- The spare spread check fails on the final block of run signoff-8: two buffers that repair added
+  after placement lie 32.1 um from a complete group, against the 30 um reach.
+- The metal revision `dlt_metal` has its RTL, model and testbench patches and their checks. Its
+  layout ECO, sign-off configuration and gate-level cross-checks are not in the repository yet.
+- The flow's `shift` mode timing differs from sign-off's by up to 6.6 ps, because OpenSTA passes
+  no clock through a clock gate whose test enable is held at 1, while sign-off times those flops.
 - The scan shift simulation covers the shift only. Capture with `scan_en` at 0 is not simulated,
   so a flop whose scan enable is stuck at 1 still passes it, and its cell models carry no delay
   beyond the 10 ps on each flop output.
 - Review findings D6 (a core reset must follow any scan test) and D9 (hops from early into late
-  sibling leaves still take hold buffers) stand as rules and costs.
+  sibling leaves still take hold buffers) stand as rules and costs. Findings E1 to E16 of the
+  spare cells and the metal revision are open until `dlt_metal` is built (doc/design_review.rst).
+- runs/paths.rst still holds release 1.2's worst paths (run signoff-6).
 
 The design is flat, so there is no hierarchy and no flat-timing script for one.
 
