@@ -3,19 +3,19 @@ dlt,bench_cycles,52323
 dlt,bench_eviction_latency_cycles,7
 dlt,bench_peak_events_per_kcycle,2000
 dlt,bench_sustained_events_per_kcycle,1774
-dlt,cell_area_um2,6470.28
+dlt,cell_area_um2,6522.81
 dlt,core_area_um2,44957.4
 dlt,die_area_um2,47765.5
 dlt,excepted_endpoints,1132
 dlt,exceptions,22
-dlt,hold_slack_ns,0.00401
+dlt,hold_slack_ns,0.00995
 dlt,max_delays_ns,1
 dlt,period_ns,1
-dlt,power_mw,80.4553
-dlt,setup_slack_ns,0.005222
+dlt,power_mw,80.385
+dlt,setup_slack_ns,0.034407
 dlt,synth_cells,37853
-dlt,timed_endpoints,38168
-dlt,wire_length_um,426688
+dlt,timed_endpoints,38142
+dlt,wire_length_um,427792
 dlt_eco,bench_cycles,52323
 dlt_eco,bench_eviction_latency_cycles,7
 dlt_eco,bench_peak_events_per_kcycle,2000

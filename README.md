@@ -50,8 +50,9 @@ setup repaired to 35 ps at global routing and on the routed block, and the scan 
 position. It was `make signoff THREADS=8` at commit 0b94d3e's flow in a fresh clone with an
 empty build folder. Its base passes sign-off, but the run is not a release:
 
-- Base `dlt`: SIGNOFF PASS, 28 checks passed, recorded with `--record` (the sign-off command was
-  run by hand on the run's block, see below). Setup +34.4 ps at SS, hold +25.8 ps at SS and
+- Base `dlt`: SIGNOFF PASS, 27 checks passed, recorded with `--record` in runs/signoff.csv (the
+  sign-off command was run by hand on the run's block, in a clone with no locked files beside it,
+  so the lock check was not applicable). Setup +34.4 ps at SS, hold +25.8 ps at SS and
   +9.95 ps at FF, power 80.39 mW at TT with 5.36 mW in the clock network, register skew 51.3 ps
   in `make register-skew`, 1,003 hold buffers.
 - `make signoff` itself stopped before sign-off: the I/O ECO (`make eco`) left 3 detailed router
@@ -214,6 +215,9 @@ Open (the first two in signoff/pending):
   sibling leaves still take hold buffers) stand as rules and costs. Findings E1 to E16 of the
   spare cells and the metal revision are open until `dlt_metal` is built (doc/design_review.rst).
 - runs/paths.rst still holds release 1.2's worst paths (run signoff-6).
+- runs/signoff.csv holds the base figures of run signoff-8 and the `dlt_eco` figures of release
+  1.2, so `make release` on this commit compares the base with signoff-8 and cannot judge
+  `dlt_eco`, which is not built.
 
 The design is flat, so there is no hierarchy and no flat-timing script for one.
 
