@@ -900,6 +900,14 @@ enables left out) had at least 100 ps of setup slack at SS, and 99% at least 50 
 gate therefore fits on most paths without other changes. Hold is not at risk, because the detour
 only adds delay, about half as much at FF as at SS.
 
+Cells added after global placement must lie in reach as well: repair buffers, hold buffers and
+the tree's buffers go where the placer finds room, which can be a part of the rows that held no
+logic at global placement, such as a halo's edge or a strip between macros. In run signoff-8,
+whose groups covered only the placed logic, two repair buffers of the global-route repair lay
+32.1 um from their nearest group. The groups therefore also cover every spot of the rows on a
+5 um grid (``spare_grid``), after the logic is covered, so that any cell placed later in the rows
+has a group within reach, whatever stage adds it.
+
 The groups are placed 4 um inside the reach, which covers the group's own size and its
 legalization. A group is laid out in rows of 2.5 um and moved by up to 5 um to a spot where the
 cut rows hold it whole, so that no group straddles a macro halo or the keep-out. Cells that

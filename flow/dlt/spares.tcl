@@ -7,6 +7,9 @@ set spare_flop_reach 60.0
 # Groups are placed this far inside the reach, for the group's own size and its legalization
 set spare_allowance 4.0
 
+# Spots of the rows, this far apart in x and y (in whole rows), that must lie in reach as the logic does
+set spare_grid 5.0
+
 # First pass, one group for every tile that holds enough logic
 set spare_tile 40.0
 set spare_tile_cells 60

@@ -126,6 +126,21 @@ if {[llength $points] == 0} {
 }
 puts "Spares: [llength $points] logic cells in the rows, $outside outside them until legalization"
 
+# Collect a grid of spots over the rows too. Repair, the tree and hold fixing add cells after this
+# step, in spots of the rows that hold no logic yet, such as the halos' edges and the strips
+# between macros. With every spot in reach, those cells are in reach as well.
+set grid [expr {round($spare_grid * $dbu)}]
+set grid_rows [expr {max(1, $grid / $row_height)}]
+set spots {}
+for {set y [expr {[$core yMin] + $row_height / 2}]} {$y < [$core yMax]} {incr y [expr {$grid_rows * $row_height}]} {
+  for {set x [expr {[$core xMin] + $grid / 2}]} {$x < [$core xMax]} {incr x $grid} {
+    if {[in_rows $x $y 0]} {
+      lappend spots [list $x $y]
+    }
+  }
+}
+puts "Spares: [llength $spots] spots of the rows on a $spare_grid um grid"
+
 # Give every tile with enough logic a group at the logic cell nearest its median
 set tile [expr {round($spare_tile * $dbu)}]
 set tiles {}
@@ -146,10 +161,13 @@ puts "Spares: $tiled of [dict size $tiles] tiles hold $spare_tile_cells logic ce
 # Fill the gaps, then pick the groups that also take a flop
 set reach [expr {round(($spare_reach - $spare_allowance) * $dbu)}]
 set places [cover $points $places $points $reach]
-puts "Spares: [expr {[llength $places] - $tiled}] groups added for logic out of reach"
+set covered [llength $places]
+puts "Spares: [expr {$covered - $tiled}] groups added for logic out of reach"
+set places [cover [concat $points $spots] $places [concat $points $spots] $reach]
+puts "Spares: [expr {[llength $places] - $covered}] groups added for spots of the rows out of reach"
 set flop_reach [expr {round(($spare_flop_reach - $spare_allowance) * $dbu)}]
 set flop_places {}
-foreach place [cover $points {} $places $flop_reach] {
+foreach place [cover [concat $points $spots] {} $places $flop_reach] {
   dict set flop_places $place 1
 }
 
