@@ -2,10 +2,17 @@ Deneb-DLT integration
 =====================
 
 ``dlt`` is delivered as a hardened block with its GDS, LEF, Liberty, netlist, SPEF and
-constraints, in two revisions, the base and the I/O ECO. It takes hit events from the cache
-controller on the west edge, sends flush commands to the flash back end and read-hot hints on the
-east edge, and is configured over the register ring on the south edge. The ports and registers
-are specified in *Deneb-DLT interface*.
+constraints, in three revisions: the base, the I/O ECO and the metal revision. It takes hit
+events from the cache controller on the west edge, sends flush commands to the flash back end and
+read-hot hints on the east edge, and is configured over the register ring on the south edge. The
+ports and registers are specified in *Deneb-DLT interface*.
+
+The I/O ECO revision ``dlt_eco`` moves the hint pins to the north edge and widens the event and
+flush budgets. The metal revision ``dlt_metal`` keeps the base's pins, budgets, clock trees and
+views in every respect but one: a hot threshold of 0 turns hints off (*Deneb-DLT interface*,
+section Metal revision). Its base layers are those of the base, so the two differ only in the
+metal and via masks. It does not carry the I/O ECO's changes, and the I/O ECO revision keeps the
+base's hint rule.
 
 Clocks
 ------
@@ -172,7 +179,8 @@ Pin edges
 ---------
 
 The table gives the edges. *Deneb-DLT pin map* lists the layer and position of every pin group
-in both revisions, and of each hint pin.
+in the base and the I/O ECO revision, and of each hint pin. The metal revision has the base's
+pins.
 
 .. list-table::
    :header-rows: 1

@@ -56,11 +56,14 @@ eco-checks: $(ECO_BUILD)/6_final.gds
 	tclsh eco/checks/compare.tcl $(ECO_CHECKS)/base.snapshot $(ECO_CHECKS)/eco.snapshot
 	BUILD_DIR=$(ECO_BUILD) tests/eco/run_broken $(ECO_CHECKS)/base.snapshot $(ECO_BUILD)/6_final.odb
 
-# Whole sign-off of the ECO, then its own checks. Both run even when the first fails.
+# Whole sign-off of the ECO, then its own checks and the spare spread, which the ECO's new cells
+# must keep. Every step runs even when one before it fails.
 eco-signoff: $(ECO_BUILD)/6_final.gds
 	@failed=""; \
 	signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --record --out build/signoff/dlt_eco \
 	  || failed="$$failed signoff"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	DLT_ODB=$(ECO_BUILD)/6_final.odb openroad -no_splash -no_init -exit flow/checks/spare_spread.tcl \
+	  || failed="$$failed spare-spread"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco-signoff: every step passed"

@@ -141,8 +141,8 @@ brackets where it changed. Runs are listed in [runs/runs.rst](runs/runs.rst), si
 [runs/signoff.rst](runs/signoff.rst), the ECO in [runs/eco.rst](runs/eco.rst) and the worst
 paths in [runs/paths.rst](runs/paths.rst). Paths through the SRAMs rest on the macro's
 typical-only timing view, so their slack is an estimate, and so are the power and IR figures,
-which take 5 mW per macro. *Deneb-DLT timing and IR summary* gives every mode and corner of both
-revisions.
+which take 5 mW per macro. *Deneb-DLT timing and IR summary* gives every mode and corner of the
+base, the ECO and the metal revision.
 
 | Target | Limit | Base (dlt) | ECO revision (dlt_eco) | Commit, run | Met |
 |---|---|---|---|---|---|
