@@ -524,7 +524,8 @@ with spares, and a configuration transfer landing while hint records are queued.
      - Low
      - Correct the column or state the rule it used.
      - None (a figure of the plan).
-     - Open.
+     - Fixed. The specification states that the column takes a flop reach of twice the group
+       reach.
    * - E10
      - A used spare flop has no scan input and no reset, and the four-state run sees only the
        synthesized netlist.

@@ -832,11 +832,14 @@ the centre of a bank's hint FIFO lay within the distances below.
 Count
 ~~~~~
 
-A group holds 15 cells, and 14 groups hold a flop as well. The first placement with spares has
-45 groups, which is 689 cells, or 1.7% of the about 39,700 logic cells of the final block. The
-count follows from the spacing below, and the reach of 30 um is the shortest that keeps the spares
-under 2% of the logic cells. The table applies the same placement rule to the placed block of
-the run without spares, which is why its count for 30 um differs a little from the run's.
+A group holds 15 cells, and the groups that cover the flop reach hold a flop as well. In run
+signoff-9, 45 groups cover the placed logic and 11 more cover the empty spots of the rows
+(section Spacing), which makes 56 groups with 19 flops, 859 cells, or 2.2% of the about 39,700
+logic cells. The table applies the rule for the logic alone to the placed block of the run without
+spares, which is why its count for 30 um differs a little from the run's. Its flop column takes a
+flop reach of twice the group reach, which is the block's 60 um at 30 um. The reach of 30 um is
+the shortest that keeps the spares for the logic under 2% of the logic cells, and the empty spots
+add about 0.4% on top.
 
 .. list-table::
    :header-rows: 1
