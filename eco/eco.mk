@@ -14,10 +14,22 @@ $(ECO_BUILD)/eco.stamp: $(BUILD)/6_final.gds FORCE
 	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/eco.tcl eco/eco_lib.tcl eco/eco_timing.tcl $(REROUTE) \
 	  flow/scripts/stream_gds.py flow/scripts/layout_image.py $(SETUP) $(ECO_SDC_FILES) -- THREADS=$(THREADS)
 
+# The detailed router keeps its design from one detailed_route to the next in a session, and
+# violations left by the first are never cleared. So a session that stops with "run again" (a
+# pin without access point, or violations left) is followed by a new one, which routes the nets
+# named in eco_reroute_nets.txt again from the start. At most three sessions run.
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/eco.stamp
 	@mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_BUILD) DLT_BASE=$(BUILD) SDC_FILES="$(ECO_SDC_FILES)" \
-	  $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco.log
+	@rm -f $(ECO_BUILD)/eco_reroute_nets.txt
+	@for session in 1 2 3; do \
+	  echo "eco: session $$session, log $(ECO_LOGS)/6_eco.log"; \
+	  if BUILD_DIR=$(ECO_BUILD) DLT_BASE=$(BUILD) SDC_FILES="$(ECO_SDC_FILES)" \
+	      $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco.log; then \
+	    break; \
+	  fi; \
+	  cp $(ECO_LOGS)/6_eco.log $(ECO_LOGS)/6_eco_session$$session.log; \
+	  if [ $$session = 3 ] || ! grep -q "run again to route" $(ECO_LOGS)/6_eco.log; then exit 1; fi; \
+	done
 	BUILD_DIR=$(ECO_BUILD) SDC_FILES="$(ECO_SDC_FILES)" \
 	  $(OPENROAD) eco/eco_timing.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_timing.log
 

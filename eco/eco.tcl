@@ -75,8 +75,10 @@ if {$pin_size eq ""} {
 }
 lassign $pin_size pin_width pin_depth
 
-# Keep the pins on the east half and 2 um from the corner, and skip the tracks of the M5 straps,
-# so that each pin can leave straight down its own track
+# Keep the pins on the east half and 2 um from the corner, and skip the tracks next to the M5
+# straps, so that each pin can leave straight down its own track. A wire that runs beside a
+# 120 nm strap needs the spacing table's 72 nm, not the layer's 24: at 24, hint_page[10] sat one
+# track from a strap, and its jog left two V4 cuts 24 nm apart.
 set die [$block getDieArea]
 set low [expr {([$die xMin] + [$die xMax]) / 2 + $pin_width / 2}]
 set high [expr {[$die xMax] - 2 * $dbu - $pin_width / 2}]
@@ -86,12 +88,14 @@ foreach supply {VDD VSS} {
   foreach swire [[$block findNet $supply] getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia] && [$shape getTechLayer] eq $pin_layer} {
-        lappend straps [list [$shape xMin] [$shape xMax]]
+        set width [expr {[$shape xMax] - [$shape xMin]}]
+        set spacing [$pin_layer getSpacing $width [expr {[$shape yMax] - [$shape yMin]}]]
+        lappend straps [list [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
       }
     }
   }
 }
-set clearance [expr {$pin_width / 2 + [$pin_layer getSpacing]}]
+set clearance [expr {$pin_width / 2}]
 set free_tracks {}
 for {set index 0} {$index < $track_count} {incr index} {
   set x [expr {$track_origin + $index * $track_step}]
@@ -211,14 +215,15 @@ if {[dict size $event_ends] + [dict size $flush_ends] > 0} {
 set free [reroute_legalize $snapshot]
 puts "ECO: [llength $free] new or resized cells legalized"
 
-# Route the hint nets and every net that the edits touched
+# Route the hint nets and every net that the edits touched, once in this session. Nets that an
+# earlier session of make eco wrote to eco_reroute_nets.txt are routed again too.
 set nets [lsort -unique [concat $hint_nets [reroute_changed_nets $snapshot]]]
 puts "ECO: [llength $nets] nets to route again"
 set route_log $build_dir/logs/6_eco_droute.log
-set violations [reroute_nets $nets $report_dir/eco_drc.rpt $route_log]
+set violations [reroute_nets_once $nets $build_dir/eco_reroute_nets.txt $report_dir/eco_drc.rpt $route_log]
 puts "ECO: $violations violations left by the detailed router, log $route_log"
 if {$violations > 0} {
-  error "ECO: the detailed router left $violations violations"
+  error "ECO: the detailed router left $violations violations, run again to route their nets too"
 }
 
 # Fill every row again and check the layout

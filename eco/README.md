@@ -43,8 +43,10 @@ The hint pins are placed on M5, the layer of every pin on the north and south ed
 size of the south edge pins. Each output pin goes above the `u_east.u_hint` flop that drives
 it, found by tracing the port net back through its buffer and inverter. `hint_ready` drives no
 flop of the hint queue, so it is placed beside `hint_valid`. Pins are kept two M5 tracks apart,
-as `place_pins` keeps them, at least 2 um from the corner, and off the tracks of the M5 supply
-straps, so that each pin can be reached straight down its own track.
+as `place_pins` keeps them, at least 2 um from the corner, and clear of the M5 supply straps,
+so that each pin can be reached straight down its own track. The clearance is the spacing that
+M5's spacing table asks beside a 120 nm strap (72 nm), not the layer's 24 nm. A pin one track
+from a strap forced the router into a jog with two V4 cuts closer than 34 nm.
 
 The stage then looks for event input and flush output endpoints that miss the new budgets.
 Only those are repaired. Every other setup path is hidden from `repair_timing` by false paths
@@ -53,8 +55,16 @@ changes. The repair aims at 10 ps of slack, because the wires of the changed cel
 again afterwards.
 
 New and resized cells are legalized with every other cell locked. The hint nets and every net
-that the edits touched are routed again with the procedures of flow/lib/reroute.tcl, and the
-stage stops if the detailed router leaves any violation. The rows are filled again, and the
+that the edits touched are routed again with the procedures of flow/lib/reroute.tcl and
+eco/eco_lib.tcl, with a
+single `detailed_route` in the session. The router reads the design once in a session and keeps
+it, with its violation markers, for the next `detailed_route`, so a second one in the same
+session could not clear violations that the first had left. A session therefore stops with
+"run again" when a pin has no access point (DRT-1231) or violations remain, and writes the nets
+to route again to `$(ECO_BUILD)/eco_reroute_nets.txt`. Those are the pin's net, or the nets that
+the violation report names and the nets of every cell within 1 um of a violation. `make eco`
+then starts a new session, which destroys their wires too from the start, and runs three
+sessions at most. The stage stops if the last session leaves any violation. The rows are filled again, and the
 netlist, DEF, GDS and picture are written. eco/eco_timing.tcl then extracts the routed block,
 writes the SPEF and reports timing at both corners.
 
