@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts groute route fix final views picture power-sources scan-shift clean-flow FORCE \
-  ci signoff release model model-test function early floorplan-check spare-spread four-state vt-share shift-timing register-skew eco-budget power-split
+  ci signoff signoff-base release model model-test function early floorplan-check spare-spread four-state vt-share shift-timing register-skew eco-budget power-split
 
 THREADS ?= 8
 NUM_BANKS ?= $(shell echo 'source flow/dlt/setup.tcl; puts $$num_banks' | tclsh)
@@ -115,7 +115,7 @@ power-sources: $(BUILD)/2_floorplan.odb
 	  openroad -no_splash -no_init -exit flow/scripts/power_sources.tcl
 
 # Hand-off views: GDS, netlist, SPEF, abstract, timing models at SS and FF, constraints of both modes
-views: $(BUILD)/views/dlt.lef eco-views
+views: $(BUILD)/views/dlt.lef eco-views metal-views
 
 $(BUILD)/views.stamp: $(BUILD)/6_final.gds FORCE
 	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/scripts/views.tcl $(SETUP) \
@@ -167,6 +167,9 @@ include eco/eco.mk
 
 # Metal revision, RTL and bench: metal-src, metal-sim, metal-cross
 include eco/metal.mk
+
+# Metal revision, layout: metal, metal-synth, metal-layers, metal-picture, metal-signoff, metal-views
+include eco/metal_layout.mk
 
 # Hand-off pages: docs RUN=name COMMIT=hash
 include doc/docs.mk
@@ -220,10 +223,34 @@ vt-share: $(BUILD)/3_place.odb
 	DLT_ODB=$(BUILD)/3_place.odb openroad -no_splash -no_init -exit tests/netlist_checks/vt_share.tcl
 	BUILD_DIR=$(BUILD) tests/netlist_checks/vt_share_broken $(BUILD)/3_place.odb
 
-# Whole sign-off of the final block, then the project's own checks on it, then the same for the
-# ECO revision. Every step runs even when one before it fails, and the target fails if any did.
-# Both sign-off runs renew their figures in runs/signoff.csv, which you commit with the results.
-signoff: $(BUILD)/6_final.gds views
+# Whole sign-off of the final block and the project's own checks on it, side by side with the
+# I/O ECO revision and the metal revision, each built, signed off, checked and given its views in
+# a chain of its own. A chain runs every step even when one before it fails, and the target fails
+# if any step did. The three sign-off runs renew their figures in runs/signoff.csv, which you
+# commit with the results.
+SIGNOFF_LOGS := build/signoff/logs
+
+signoff: $(BUILD)/6_final.gds $(BUILD)/views/dlt.lef
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "make signoff: base, I/O ECO and metal revision side by side, logs in $(SIGNOFF_LOGS)"
+	@$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_LOGS)/dlt.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff eco-views > $(SIGNOFF_LOGS)/dlt_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory metal-signoff metal-views > $(SIGNOFF_LOGS)/dlt_metal.log 2>&1 & metal=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed dlt"; \
+	wait $$eco || failed="$$failed dlt_eco"; \
+	wait $$metal || failed="$$failed dlt_metal"; \
+	for name in dlt dlt_eco dlt_metal; do \
+	  echo "make signoff: $$name, last lines of $(SIGNOFF_LOGS)/$$name.log"; \
+	  grep -E "^SIGNOFF |^make [a-z-]+: " $(SIGNOFF_LOGS)/$$name.log || tail -n 20 $(SIGNOFF_LOGS)/$$name.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if grep -q "^make signoff-base: open" $(SIGNOFF_LOGS)/dlt.log; then \
+	  grep "^make signoff-base: open" $(SIGNOFF_LOGS)/dlt.log | sed 's/signoff-base/signoff/'; exit 0; \
+	fi; \
+	echo "make signoff: every step passed"
+
+signoff-base: $(BUILD)/6_final.gds
 	@failed=""; open=""; \
 	$(SIGNOFF) -D build=$(BUILD) --record --out build/signoff/dlt || failed="$$failed signoff"; \
 	$(MAKE) power-split || failed="$$failed power-split"; \
@@ -238,10 +265,9 @@ signoff: $(BUILD)/6_final.gds views
 	  else failed="$$failed register-skew"; fi; \
 	fi; \
 	$(MAKE) eco-budget || failed="$$failed eco-budget"; \
-	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	if [ -n "$$open" ]; then echo "make signoff: open, listed in signoff/pending:$$open"; exit 0; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "make signoff-base: open, listed in signoff/pending:$$open"; exit 0; fi; \
+	echo "make signoff-base: every step passed"
 
 # Power of the final block by clock cell class, from sign-off's table of each instance
 power-split:
@@ -279,7 +305,8 @@ eco-budget: $(BUILD)/6_final.gds
 # Continuous integration
 ci: model-test function metal-sim metal-cross place floorplan-check spare-spread vt-share four-state early
 
-# Release bars of both revisions, against the figures committed in runs/signoff.csv
+# Release bars of the three revisions, against the figures committed in runs/signoff.csv
 release:
 	$(SIGNOFF) -D build=$(BUILD) --release --out build/signoff/dlt_release
 	signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_eco_release
+	signoff run signoff/dlt_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_metal_release

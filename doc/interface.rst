@@ -371,17 +371,22 @@ When the rule takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hot threshold takes effect as every configuration field does, when a transfer lands in the
-core's copy (see `Configuration transfer`_). Let E be the rising ``clk`` edge at which the copy
-takes the transferred word. The rule then reads as follows.
+core's copy (see `Configuration transfer`_). A scan op reads that copy in the ``clk`` cycle in
+which it compares its read counters, a cycle that ends one edge before the edge at which it
+writes its records. That one threshold decides both its read-hot ways and whether it makes hints
+at all.
+Let E be the rising ``clk`` edge at which the copy takes the transferred word. The rule then
+reads as follows.
 
-* A hint record written into a bank hint FIFO at E or earlier is kept. It leaves through the hint
-  queue and the hint port in the usual order, as ``hint_ready`` allows, also when the new
+* A scan op that compared before E uses the old threshold, and writes its records at E + 1 at
+  the latest. If the old threshold was nonzero, its hint records enter the bank hint FIFO, or are
+  dropped and counted in ``HINT_DROPS`` if the FIFO is full, as in the base. This concerns at
+  most one scan op in each bank.
+* A hint record written into a bank hint FIFO at E + 1 or earlier is kept. It leaves through the
+  hint queue and the hint port in the usual order, as ``hint_ready`` allows, also when the new
   threshold is 0.
-* From E + 1 on, while the copy's hot threshold is 0, no scan op writes a hint record into a bank
+* From E + 2 on, while the copy's hot threshold is 0, no scan op writes a hint record into a bank
   hint FIFO, and no hint record is dropped or counted in ``HINT_DROPS``.
-* Each scan op compares its read counters with the threshold in the ``clk`` cycle before the edge
-  at which it writes its records, as in the base. A scan op that compared against a nonzero
-  threshold and writes its records at E + 1 or later, after a change to 0, makes no hint.
 
 With hints off, at most 4 x (bank count + 1) hints can still leave the port, four from each bank
 hint FIFO and four from the hint queue. That is 20 with four banks and 16 with three. With
@@ -396,11 +401,9 @@ holds a written hot threshold of 0 within 20 ``ring_clk`` cycles after that writ
 Turning hints on again
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When the copy changes from 0 to a threshold N, the scan op of a bank that compared its counters
-in the cycle before E, if there is one, compared against 0 and writes its records at E + 1. That
-op hints every valid way of its set, as the base does at 0. This can happen to at most one scan
-op in each bank, so at most four hints (one set) per bank may name pages read fewer than N
-times. Every later scan op compares against N.
+When the copy changes from 0 to a threshold N, a scan op that compared before E still uses 0 and
+makes no hint. Every scan op that compares in the cycle after E or later, and so writes its
+records at E + 2 or later, uses N exactly as the base does.
 
 Resets
 ~~~~~~

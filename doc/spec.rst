@@ -1293,126 +1293,91 @@ section Metal revision. The base and the I/O ECO revision keep the rule of that 
 Scan op.
 
 The revision is to be made as a metal-only ECO on the routed base, from spare cells. The change
-is therefore kept to a few gates in each bank, adds no register and leaves the clock tree, the
+is therefore kept to a few gates and one spare flop in each bank, and leaves the clock tree, the
 macros and the pins alone.
 
 RTL
 ~~~
 
 Each bank already receives the six hot threshold bits of the core's configuration copy for its
-hot compare. The bank decodes a nonzero threshold from them and gates its hint pushes with it.
+hot compare. The bank registers whether the threshold is nonzero, on the free-running ``clk``,
+and gates its hint pushes with that register.
 
 .. code-block:: systemverilog
 
-   assign hints_on = |cfg_hot;
+   always_ff @(posedge clk) begin
+     hints_on <= |cfg_hot;
+   end
+
    assign hint_push = rd_q_hot & {WAYS{rd_scan & hints_on}};
 
-The gate is evaluated in the push cycle, the cycle before edge t+2 of `Bank pipeline`_, at which
-the hint records enter the bank's hint FIFO. A gate ahead of ``rd_q`` would act a cycle earlier,
-but a scan op that had already passed it would then push its hints after the copy changed to 0.
-Gating the push itself means that no record enters a hint FIFO after the copy changes to 0. A
-refused record is counted where it is pushed, so ``HINT_DROPS`` stops with the pushes. Records
-already in a FIFO or in the hint queue are untouched and leave as usual.
+``hints_on`` samples the threshold in the same cycle as the hot compare, the cycle before edge
+t+1 of `Bank pipeline`_, and is read in the push cycle together with ``rd_q_hot``. A scan op is
+therefore judged by one threshold, the one that the copy holds in its compare cycle, for both its
+read-hot flags and the gate. This is the rule of every other configuration field, which is
+read by the op in the cycle in which it uses it. Records already in a FIFO or in the hint queue
+are untouched and leave as usual. A refused record is counted where it is pushed, so
+``HINT_DROPS`` counts nothing for an op that compared against 0.
 
-The hot compare keeps its timing and still runs in the cycle before ``rd_q``. Around the edge at
-which the copy changes, one scan op per bank can therefore see the old threshold in its compare
-and the new one at its push. From a threshold N to 0 that op loses its hints, which is the rule.
-From 0 to N it compared against 0 and hints every valid way of its set once, as the base would.
-The interface states this, and it costs no gate.
+When the copy changes at edge E, the scan op that compared in the cycle before E pushes at E + 1
+under the old threshold. From N to 0 it can still make up to four hint records, which enter the
+FIFO or are dropped and counted as in the base. From 0 to N it makes none. Every later op sees
+the new threshold in both places. A gate that read the threshold in the push cycle instead would
+have split that one op between two thresholds, and would have needed a whole path from the copy
+to the FIFOs in one cycle.
+
+``hints_on`` has no reset. It is read only together with ``rd_scan``, which is reset, and it is
+loaded at every edge of ``clk``, during reset as well. ``rd_scan`` can first be 1 one edge after
+an issued scan op, by which time ``hints_on`` holds the threshold of the reset copy or of a later
+transfer.
 
 Every rule that reads a way still requires its valid bit. With hints off at 0, the valid term of
 the hot compare no longer changes any outcome, because an invalid way holds zero counters and no
 nonzero threshold finds it read-hot.
 
-Gates
+Cells
 ~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 30 14 56
 
    * - Function
-     - Cells per bank
+     - Cells
      - Made from
-   * - Nonzero threshold (``hints_on``)
-     - 3
-     - Two NOR3 on ``cfg_hot[2:0]`` and ``cfg_hot[5:3]``, and a NAND2 of their outputs
+   * - Nonzero threshold
+     - 5 for the block
+     - ``INV(NOR3(NAND2(t0, t1), NAND2(t2, t3), AOI21(t4, t5, 0)))``, where tN is threshold bit
+       N inverted on the QN of its copy register
+   * - Distribution
+     - A few BUFx4
+     - A tree from the detector to the flops, one stage at most every 60 um
+   * - ``hints_on``
+     - 1 DFFHQNx1 a bank
+     - The spare flop nearest the bank's hint FIFO logic, which keeps its clock-tree leaf. Its QN
+       is the inverse of ``hints_on`` and drives a BUFx4 beside it.
    * - Push terms gated
-     - 4
-     - One 2-input gate in each way's push term to the hint FIFO
-   * - Polarity
-     - 1
-     - An inverter, where the netlist holds a push term only in inverted form
+     - 1 or 2 for each flag net
+     - An AO22 (QN of ``rd_q_hot`` or 1 while ``hints_on`` is 0), or a NOR with an inverter
 
-Each bank decodes the threshold for itself. One decoder at the configuration copy would need four
-new wires of up to 250 um from a single spare cell, with no repeaters unless more spare cells
-were spent on them, while the six threshold nets already reach every bank. The new cells are
-taken from the spare cells nearest the bank's hint FIFO in the middle band and tap those nets
-there.
+The detector sits at the configuration copy near the south-west corner and reads the QN nets of
+the copy registers, which take one more load each. The path from there to the flops is a whole
+cycle, so its length costs nothing at the FIFOs. *Deneb-DLT metal revision layout*, section Choice
+of spare cells, describes how the spare cells are chosen.
 
 Timing
 ~~~~~~
 
-The new path runs from the flops of the configuration copy in the west strip, over the buffered
-threshold nets, through the added gates and the FIFO's push logic, into the flops of the hint
-FIFO of each of the four banks. It is an ordinary single-cycle path, and it must stay one. The
-copy changes only when a transfer lands, but at the edge after that change a late ``hints_on``
-could let some flops of a FIFO entry take the new push decision and others the old, and the
-entry could then hold a stale page.
-
-The table gives the budget at SS for the farthest bank against the 1,000 ps period. The wire
-figure takes the path from the crossing, near the south end of the west strip, to the tag channel
-in the middle band, about 170 um, at the 1 ps per um of a repeated wire used under
-`Merge loop timing`_.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 64 18 18
-
-   * - Step
-     - Budget (ps)
-     - Basis
-   * - Copy flop clock-to-output
-     - 80
-     - trial
-   * - Threshold net to the bank, about 170 um, repeated
-     - 170
-     - estimate
-   * - Branch from that net to the spare cells, up to 30 um
-     - 30
-     - estimate
-   * - NOR3 and NAND2
-     - 60
-     - similar cells in the trial
-   * - 2-input gate in the push term
-     - 40
-     - similar cells in the trial
-   * - FIFO push logic to the entry and occupancy flops
-     - 400
-     - trial
-   * - Setup
-     - 20
-     - trial
-   * - Setup uncertainty
-     - 30
-     - constraints
-   * - OCV, 5% of the delays above
-     - 40
-     - constraints
-   * - Register skew at SS
-     - 55
-     - release 1.2, 51.4 ps
-   * - Total
-     - 925
-     -
-
-The path needs about 925 ps, which leaves about 75 ps. The trial is a synthesis of the patched
-RTL with the flow's synthesis script, timed by OpenSTA at SS with OCV, without wires and with
-ideal clocks. There the worst path from the copy into a hint FIFO arrives
-after 524 ps with 429 ps of slack (bank 1). The push terms of the base, from ``rd_q_hot`` into
-the same FIFOs, arrive after 511 ps in the same trial of the base RTL, so the push logic itself is
-unchanged. The slack of the built revision must come from static timing of the edited database at
-SS with extracted wires, which the sign-off run of the revision will give.
+Two paths are new. The path from the configuration copy through the detector and the tree to
+the D pin of each bank's flop is an ordinary single-cycle path of up to about 250 um. The copy
+changes only when a transfer lands, but it must still stay a single-cycle path, or the flops of
+different banks could take the new value a cycle apart. The path from each bank's flop through
+its buffer and the gates into the hint FIFO starts at a clock-tree leaf like the ``rd_q_hot``
+flags, and runs beside them through the same push logic. Its budget is the flags' own, less the
+flop's reach of up to 60 um. The flags themselves gain one gate, or a NOR and an inverter. In the
+built revision the tree had 496 ps of setup slack at SS, the paths from the flops 70 ps and more,
+and the worst flag 23.7 ps, against 117.2 ps in the base (*Metal revision runs*, section Run
+metal-2).
 
 Verification
 ~~~~~~~~~~~~
@@ -1448,11 +1413,16 @@ patched RTL, and ``make metal-cross`` runs the testbench of each side on the des
        base's
 
 The testbench cannot see the edge at which the copy changes, so it allows hints until the
-transfer has surely landed and checks the count of held records from then on. The exact edge
-comes from the RTL and the interface's rule, not from a port check. The same cross-checks are to
-run on the gate-level netlists of both revisions, which the targets take in place of the RTL. On
-trial synthesized netlists of both revisions, with the runs ``hot_zero`` and ``hints_off``
-only, they gave the verdicts and messages of the RTL, at about 60 simulated cycles a second.
+transfer has surely landed and checks the count of held records from then on. A scan op that
+compared before that edge and pushes after it is covered by the same count, because its records
+either enter a FIFO and are held, or are dropped while the FIFOs are full, before the testbench
+first reads ``HINT_DROPS`` after the write. The exact edge comes from the RTL and the
+interface's rule, not from a port check.
+
+The same cross-checks run on the gate-level netlists of both revisions, which the targets take
+in place of the RTL, with the runs ``hot_zero`` and ``hints_off`` only. A netlist runs at about
+60 simulated cycles a second, so the two checks run side by side, and the run that must fail is
+stopped at its first error, which must carry the expected message.
 
 Model checking
 --------------

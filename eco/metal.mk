@@ -129,18 +129,30 @@ metal-sim: $(METAL_BUILD)/sim/obj/Vdlt_tb
 # The three builds are independent and each is mostly one long compile, so they run side by side.
 metal-cross-builds: $(METAL_BUILD)/locked/obj/Vdlt_tb $(METAL_BUILD)/base/obj/Vdlt_tb $(if $(NETLIST),,$(METAL_BUILD)/broken/obj/Vdlt_tb)
 
-# Both cross-checks, then the first on the broken copy. Each step runs even when one before it
-# fails, and the target fails if any did.
+# Both cross-checks side by side, then the first on the broken copy. Each step runs even when one
+# before it fails, and the target fails if any did.
 metal-cross: $(METAL_SRC)/patched.stamp
 	@$(MAKE) --no-print-directory -j 3 metal-cross-builds
+	@echo "metal cross: a run whose first error is another one must not count, tests/cases/metal_other_error.sh"
+	@mkdir -p $(METAL_BUILD)/other_error
+	@if eco/metal/bench_runs --expect-fail hints_off "$(METAL_BASE_MESSAGE)" "metal cross, other error first" \
+	    tests/cases/metal_other_error.sh $(METAL_BUILD)/other_error hints_off > $(METAL_BUILD)/other_error.log 2>&1; then \
+	  cat $(METAL_BUILD)/other_error.log; echo "metal cross: FAIL, a run with another error first counted"; exit 1; \
+	fi
+	@sed 's/^/  /' $(METAL_BUILD)/other_error.log
 	@failed=""; \
 	runs="$(METAL_PATCHED_RUNS)"; [ -n "$$runs" ] || runs=$$(sed -n 's/^TB_RUNS := //p' $(METAL_SRC)/tb/tb.mk); \
-	echo "metal cross: locked bench on $(if $(NETLIST),$(NETLIST),the patched RTL), $(METAL_LOCKED_RUN) must fail"; \
+	echo "metal cross: locked bench on $(if $(NETLIST),$(NETLIST),the patched RTL), $(METAL_LOCKED_RUN) must fail, log $(METAL_BUILD)/locked.log"; \
 	eco/metal/bench_runs --expect-fail $(METAL_LOCKED_RUN) "$(METAL_LOCKED_MESSAGE)" "metal cross, locked bench" \
-	  $(METAL_BUILD)/locked/obj/Vdlt_tb $(METAL_BUILD)/locked/logs $(METAL_LOCKED_RUNS) || failed="$$failed locked-bench"; \
-	echo "metal cross: patched bench on $(if $(BASE_NETLIST),$(BASE_NETLIST),the base RTL), $(METAL_BASE_RUN) must fail"; \
+	  $(METAL_BUILD)/locked/obj/Vdlt_tb $(METAL_BUILD)/locked/logs $(METAL_LOCKED_RUNS) > $(METAL_BUILD)/locked.log 2>&1 & \
+	locked=$$!; \
+	echo "metal cross: patched bench on $(if $(BASE_NETLIST),$(BASE_NETLIST),the base RTL), $(METAL_BASE_RUN) must fail, log $(METAL_BUILD)/base.log"; \
 	eco/metal/bench_runs --expect-fail $(METAL_BASE_RUN) "$(METAL_BASE_MESSAGE)" "metal cross, base design" \
-	  $(METAL_BUILD)/base/obj/Vdlt_tb $(METAL_BUILD)/base/logs $$runs || failed="$$failed base-design"; \
+	  $(METAL_BUILD)/base/obj/Vdlt_tb $(METAL_BUILD)/base/logs $$runs > $(METAL_BUILD)/base.log 2>&1 & \
+	base=$$!; \
+	wait $$locked || failed="$$failed locked-bench"; \
+	wait $$base || failed="$$failed base-design"; \
+	sed 's/^/  /' $(METAL_BUILD)/locked.log $(METAL_BUILD)/base.log; \
 	if [ -z "$(NETLIST)" ]; then \
 	  echo "metal cross: the first cross-check must refuse the patched RTL with the gate taken out"; \
 	  if eco/metal/bench_runs --expect-fail $(METAL_LOCKED_RUN) "$(METAL_LOCKED_MESSAGE)" "metal cross, gate removed" \

@@ -33,8 +33,28 @@ unexpected=0
 for run in "$@"; do
   log=$logs/$run.log
   start=$(date +%s.%N)
-  timeout "$run_limit" "$binary" +test="$run" +period_ns=1.0 > "$log" 2>&1
-  code=$?
+  stopped=0
+  if [ "$run" = "$expect_run" ]; then
+    # Stop the run that must fail once its first error line is complete, and judge that line
+    # below. A netlist takes most of an hour to reach the end of such a run. The output is line
+    # buffered, so that the line is in the log when the run is stopped.
+    timeout "$run_limit" stdbuf -oL "$binary" +test="$run" +period_ns=1.0 > "$log" 2>&1 &
+    pid=$!
+    while kill -0 "$pid" 2>/dev/null; do
+      error_line=$(grep -n -m 1 " ERROR " "$log" | cut -d: -f1)
+      if [ -n "$error_line" ] && [ "$error_line" -le "$(wc -l < "$log")" ]; then
+        kill "$pid" 2>/dev/null
+        stopped=1
+        break
+      fi
+      sleep 1
+    done
+    wait "$pid"
+    code=$?
+  else
+    timeout "$run_limit" "$binary" +test="$run" +period_ns=1.0 > "$log" 2>&1
+    code=$?
+  fi
   seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
   verdict=$(sed -n '/^- .*Verilog \$finish/q;/^- S i m u l/q;p' "$log" | tail -n 1)
   if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
@@ -58,16 +78,23 @@ for run in "$@"; do
     continue
   fi
 
-  # The expected failure counts only with its own message, and never on a time-out
+  # The expected failure counts only when its message is the first error, and never on a
+  # time-out or a crash
   first=$(grep -m 1 " ERROR " "$log")
+  if [ $stopped -eq 1 ]; then
+    note="stopped at its first error"
+  fi
   if [ $passed -eq 1 ]; then
     echo "PASS  $run  $seconds s  but it must fail ($log)"
     unexpected=$((unexpected + 1))
-  elif [ $code -ne 124 ] && grep " ERROR " "$log" | grep -qF "$expect_message"; then
-    echo "FAIL  $run  $seconds s  as expected"
+  elif [ $code -ne 124 ] && [ -n "$first" ] && printf '%s\n' "$first" | grep -qF "$expect_message" \
+      && { [ $stopped -eq 1 ] || grep -q "BENCH FAIL" "$log"; }; then
+    if [ $stopped -eq 1 ]; then
+      echo "FAIL  $run  $seconds s  as expected, stopped at its first error"
+    else
+      echo "FAIL  $run  $seconds s  as expected, at its end"
+    fi
     echo "      first error: ${first#*ERROR }"
-    echo "      expected:    $(grep " ERROR " "$log" | grep -m 1 -F "$expect_message" | sed 's/.*ERROR //')"
-    echo "      verdict:     $(grep -m 1 "BENCH FAIL" "$log")"
   else
     echo "FAIL  $run  $seconds s  $note, but not on \"$expect_message\" ($log)"
     [ -n "$first" ] && echo "      first error: ${first#*ERROR }"

@@ -1,4 +1,4 @@
-Metal revision dlt_metal: hint pushes gated by a nonzero hot threshold
+Metal revision dlt_metal: hint pushes gated by a nonzero hot threshold of the compare cycle
 Written by diff -u against the base sources, applied with patch -p1 by make metal-src.
 
 --- a/rtl/dlt_bank.sv
@@ -11,17 +11,20 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
  
    for (genvar w = 0; w < WAYS; w++) begin : g_way_page
      dlt_bank_page #(
-@@ -551,7 +552,13 @@
+@@ -551,7 +552,16 @@
    end
  
    assign flush_push = evict | snapshot;
 -  assign hint_push = rd_q_hot & {WAYS{rd_scan}};
 +
-+  // A hot threshold of 0 turns hints off. The gate takes the threshold in the push cycle, a
-+  // cycle after the compare that set rd_q_hot, so that it needs no register. A scan op pushed
-+  // in the first cycle after the threshold leaves 0 was compared against 0 and hints every
-+  // valid way of its set.
-+  assign hints_on = |cfg_hot;
++  // A hot threshold of 0 turns hints off. The flag is taken from the threshold of the compare
++  // cycle, the one that also sets rd_q_hot, so that a scan op is judged by one threshold. It
++  // needs no reset: it is read only with rd_scan, which is reset, and it is loaded on every
++  // edge, so it holds a defined value from the first edge on which rd_scan can be set.
++  always_ff @(posedge clk) begin
++    hints_on <= |cfg_hot;
++  end
++
 +  assign hint_push = rd_q_hot & {WAYS{rd_scan & hints_on}};
  
    // queue flush records

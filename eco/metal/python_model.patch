@@ -31,10 +31,12 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
                  result.hints.append(HintRecord(self.index, self.page_of(set_index, number)))
          return result
  
-@@ -193,6 +196,12 @@
+@@ -193,6 +196,14 @@
          return OpResult("decay", self.index, set_index)
  
  
++# The threshold is the one that the core holds when the scan op reads its set. The RTL registers
++# the hint gate together with the read-hot flags, so a later change never splits an op.
 +def read_hot(way, hot, zero_stops_hints):
 +    if zero_stops_hints and hot == 0:
 +        return False
@@ -44,7 +46,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
  def choose_victim(ways):
      for number, way in enumerate(ways):
          if not way.valid:
-@@ -207,7 +216,10 @@
+@@ -207,7 +218,10 @@
  class Tracker:
      """Transaction-level model of one dlt instance."""
  
@@ -56,7 +58,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
          self.address_map = AddressMap(banks)
          self.banks = [Bank(b, self.address_map) for b in range(banks)]
          self.ring = dict(CONFIG_RESET)
-@@ -289,7 +301,7 @@
+@@ -289,7 +303,7 @@
          if set_index is None:
              set_index = bank.scan_pointer
              bank.scan_pointer = (bank.scan_pointer + 1) % SETS
@@ -67,7 +69,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
  
 --- a/model/test_dlt_model.py
 +++ b/model/test_dlt_model.py
-@@ -157,6 +157,82 @@
+@@ -157,6 +157,97 @@
          self.assertEqual(len(self.tracker.banks[0].hint_fifo), 4)
  
  
@@ -135,6 +137,21 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
 +        self.assertEqual(tracker.scan(3, 9).hints, [])
 +        tracker.write_register(dm.THRESHOLDS, 0x0200)
 +        self.assertEqual(tracker.scan(3, 9).hints, [dm.HintRecord(3, page)])
++
++    def test_scan_keeps_the_threshold_of_its_read(self):
++        tracker = dm.Tracker(banks=4, revision="dlt_metal")
++        tracker.write_register(dm.THRESHOLDS, 0x0200)
++        hot = self.read_pages(tracker, 2, [4], 2)[0]
++        self.assertEqual(tracker.scan(2, 4).hints, [dm.HintRecord(2, hot)])
++        tracker.write_register(dm.THRESHOLDS, 0x0000)
++        _, hints = tracker.drain()
++        self.assertEqual([hint.page for hint in hints], [hot])
++
++        # a scan at 0 stays without hints when the threshold rises after it
++        self.assertEqual(tracker.scan(2, 4).hints, [])
++        tracker.write_register(dm.THRESHOLDS, 0x0200)
++        _, hints = tracker.drain()
++        self.assertEqual(hints, [])
 +
 +    def test_threshold_register_reads_back_zero(self):
 +        tracker = dm.Tracker(banks=4, revision="dlt_metal")

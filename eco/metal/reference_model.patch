@@ -7,8 +7,8 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
    typedef bit [27:0] page_t;
    typedef bit [63:0] mask_t;
  
-+  // A scan op hints a way that is valid and read at least threshold times. A threshold of 0
-+  // turns hints off.
++  // A scan op hints a way that is valid and read at least threshold times, by the threshold of
++  // the cycle in which it reads its set. A threshold of 0 turns hints off.
 +  function automatic bit read_hot(bit valid, int reads, int threshold);
 +    return valid && threshold != 0 && reads >= threshold;
 +  endfunction
@@ -51,8 +51,8 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
        fail($sformatf("hint of page %07h while scans are disabled", page));
      end
 +
-+    // Only the records held when the threshold 0 landed may still leave. Report the first
-+    // hint beyond them only, so that the run goes on to its other checks.
++    // Only the records held once the threshold 0 has landed, those of a scan op that compared
++    // before it included, may still leave. Report only the first hint beyond them.
 +    if (hints_off_held()) begin
 +      hints_while_off++;
 +      if (model != null && hints_while_off == model.hint_capacity() + 1) begin

@@ -8,10 +8,10 @@ as patches that make applies to a copy of the sources.
 
 | Patch | Files | Change |
 |---|---|---|
-| hint_gate.patch | rtl/dlt_bank.sv | Hint pushes gated by a nonzero hot threshold in the push cycle |
+| hint_gate.patch | rtl/dlt_bank.sv | Hint pushes gated by a register that holds whether the hot threshold of the compare cycle is nonzero |
 | reference_model.patch | tb/dlt_tb_model_pkg.sv, tb/dlt_tb.sv | The bench's hint rule: no hint beyond the held records once a threshold of 0 has landed, and read-hot pages from the model |
 | bench.patch | tb/dlt_tb.sv, tb/tb.mk | Run `hot_zero` becomes `hot_one` at a threshold of 1, and run `hints_off` is added |
-| python_model.patch | model/dlt_model.py, model/test_dlt_model.py | `Tracker(revision="dlt_metal")` and its unit tests |
+| python_model.patch | model/dlt_model.py, model/test_dlt_model.py | `Tracker(revision="dlt_metal")`, which judges each scan op by the threshold in force when it reads its set, and its unit tests |
 
 The patches are applied in that order. You make a new patch with `diff -u` between a copy of the
 base and a copy with the patches before it applied, with `a/` and `b/` in the file names.
@@ -24,7 +24,7 @@ The main Makefile includes eco/metal.mk.
 |---|---|
 | `make metal-src` | Copies rtl/, tb/ and model/ to `$(METAL_BUILD)/src` and applies the patches, then checks that tests/cases/metal_stale.patch is refused |
 | `make metal-sim` | Runs the patched Python model's unit tests, then every run of the patched bench on the patched design |
-| `make metal-cross` | Runs the locked bench on the patched design and the patched bench on the base design, each of which must fail in one run on its own message, then the first on a copy without the gate |
+| `make metal-cross` | Runs the locked bench on the patched design and the patched bench on the base design side by side, each of which must fail in one run on its own message, then the first on a copy without the gate |
 
 `METAL_BUILD` defaults to build/dlt_metal. Each bench is built in its own folder under it, never
 in build/tb, and is built again only when the content or the list of its files changes. The
@@ -50,8 +50,13 @@ make metal-sim metal-cross METAL_BUILD=build/dlt_metal_gl NETLIST=METAL.v BASE_N
 | Check | Rule | Broken input |
 |---|---|---|
 | eco/metal/apply_patches | Every hunk applies with no fuzz and no offset | tests/cases/metal_stale.patch: a context line from an older bank |
-| Cross-check, locked bench | On the patched design, `hot_zero` fails with "resident pages never hinted in a full scan pass" and every other run passes | tests/cases/metal_gate_removed.sed: the gate taken out of the patched bank |
-| Cross-check, base design | On the base design, `hints_off` of the patched bench fails with "with the hot threshold at 0, more than the" and every other run passes | The patched design itself, on which `make metal-sim` passes |
+| Cross-check, locked bench | On the patched design, `hot_zero` fails first with "resident pages never hinted in a full scan pass" and every other run passes | tests/cases/metal_gate_removed.sed: the gate taken out of the patched bank |
+| Cross-check, base design | On the base design, `hints_off` of the patched bench fails first with "with the hot threshold at 0, more than the" and every other run passes | The patched design itself, on which `make metal-sim` passes |
+| eco/metal/bench_runs | The run that must fail counts only if its first error carries the expected message | tests/cases/metal_other_error.sh: a stand-in bench whose first error is another one, which `make metal-cross` runs first |
 
-eco/metal/bench_runs runs the benches and judges them. A run that times out, crashes or fails on
-another message counts as a failure of the check, never as the expected failure.
+eco/metal/bench_runs runs the benches and judges them. The run that must fail is stopped as soon
+as its first error line is complete, and it counts as the expected failure only if that line
+carries the expected message. A run that times out, crashes, passes or fails first on another
+message counts as a failure of the check. On the base's final netlist this ends `hints_off` in
+about a minute, where the whole run took 35 minutes. `hot_zero` reports its error only at the end
+of a full scan pass, so it gains nothing.
