@@ -240,7 +240,7 @@ Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `fix`, `final`, `views` | The flow, one stage after the other, each saving a database in build/dlt |
 | `make eco`, `eco-checks`, `eco-signoff`, `eco-views` | The I/O ECO revision in build/dlt_eco, from the base's final database |
 | `make metal`, `metal-synth`, `metal-layers`, `metal-picture`, `metal-signoff`, `metal-views` | The metal revision in build/dlt_metal, spare cells wired on the base's final database (eco/metal_layout.md) |
-| `make docs RUN=name COMMIT=hash`, `make picture` | The generated pin map and timing and IR summary in doc/, and runs/layout.png |
+| `make docs RUN=name COMMIT=hash BLOCK=name`, `make picture` | The generated pin map and timing and IR summary in doc/, the worst paths in runs/paths.rst, and runs/layout.png |
 | `make scan-shift`, `four-state`, `vt-share`, `shift-timing`, `register-skew`, `eco-budget`, `floorplan-check` | The own checks, each followed by its broken input, which must fail |
 | `make power-split` | Power of the final block by clock cell class, from sign-off's table of each instance |
 
