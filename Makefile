@@ -305,8 +305,23 @@ eco-budget: $(BUILD)/6_final.gds
 # Continuous integration
 ci: model-test function metal-sim metal-cross place floorplan-check spare-spread vt-share four-state early
 
-# Release bars of the three revisions, against the figures committed in runs/signoff.csv
+# Release bars of the three revisions, side by side, against the figures committed in
+# runs/signoff.csv
 release:
-	$(SIGNOFF) -D build=$(BUILD) --release --out build/signoff/dlt_release
-	signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_eco_release
-	signoff run signoff/dlt_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_metal_release
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(SIGNOFF) -D build=$(BUILD) --release --out build/signoff/dlt_release \
+	  > $(SIGNOFF_LOGS)/dlt_release.log 2>&1 & base=$$!; \
+	signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_eco_release \
+	  > $(SIGNOFF_LOGS)/dlt_eco_release.log 2>&1 & eco=$$!; \
+	signoff run signoff/dlt_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_metal_release \
+	  > $(SIGNOFF_LOGS)/dlt_metal_release.log 2>&1 & metal=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed dlt"; \
+	wait $$eco || failed="$$failed dlt_eco"; \
+	wait $$metal || failed="$$failed dlt_metal"; \
+	for name in dlt dlt_eco dlt_metal; do \
+	  echo "make release: $$name, log $(SIGNOFF_LOGS)/$${name}_release.log"; \
+	  grep -E "^SIGNOFF " $(SIGNOFF_LOGS)/$${name}_release.log || tail -n 20 $(SIGNOFF_LOGS)/$${name}_release.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; \
+	echo "make release: the three revisions pass the release bars"
