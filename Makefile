@@ -234,8 +234,8 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/views/dlt.lef
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "make signoff: base, I/O ECO and metal revision side by side, logs in $(SIGNOFF_LOGS)"
 	@$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_LOGS)/dlt.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff eco-views > $(SIGNOFF_LOGS)/dlt_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory metal-signoff metal-views > $(SIGNOFF_LOGS)/dlt_metal.log 2>&1 & metal=$$!; \
+	$(MAKE) -k --no-print-directory eco-signoff eco-views > $(SIGNOFF_LOGS)/dlt_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) -k --no-print-directory metal-signoff metal-views > $(SIGNOFF_LOGS)/dlt_metal.log 2>&1 & metal=$$!; \
 	failed=""; \
 	wait $$base || failed="$$failed dlt"; \
 	wait $$eco || failed="$$failed dlt_eco"; \
