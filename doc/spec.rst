@@ -832,14 +832,17 @@ the centre of a bank's hint FIFO lay within the distances below.
 Count
 ~~~~~
 
-A group holds 15 cells, and the groups that cover the flop reach hold a flop as well. In run
-signoff-9, 45 groups cover the placed logic and 11 more cover the empty spots of the rows
-(section Spacing), which makes 56 groups with 19 flops, 859 cells, or 2.2% of the about 39,700
-logic cells. The table applies the rule for the logic alone to the placed block of the run without
-spares, which is why its count for 30 um differs a little from the run's. Its flop column takes a
-flop reach of twice the group reach, which is the block's 60 um at 30 um. The reach of 30 um is
-the shortest that keeps the spares for the logic under 2% of the logic cells, and the empty spots
-add about 0.4% on top.
+A group holds 15 cells, and some of the groups among the logic hold a flop as well, as many as
+the flop reach needs. The groups added for the empty spots of the rows (section Spacing) get no
+flop. A flop is a clock sink, and in run signoff-9, where those groups could take flops too, a
+flop at the south edge and three at the east edge widened the tree builder's sink region, which
+gave the tree another level of 64 ``BUFx12`` and raised the clock network's power from 5.36 to
+5.77 mW. The first placement with spares has 45 groups for the logic and about 11 for the empty
+spots, with 14 flops, about 850 cells or 2.1% of the about 39,700 logic cells. The table applies
+the rule for the logic alone to the placed block of the run without spares, which is why its
+count for 30 um differs a little from the run's. Its flop column takes a flop reach of twice the
+group reach, which is the block's 60 um at 30 um. The reach of 30 um is the shortest that keeps
+the spares for the logic under 2% of the logic cells, and the empty spots add about 0.4% on top.
 
 .. list-table::
    :header-rows: 1

@@ -163,11 +163,15 @@ set reach [expr {round(($spare_reach - $spare_allowance) * $dbu)}]
 set places [cover $points $places $points $reach]
 set covered [llength $places]
 puts "Spares: [expr {$covered - $tiled}] groups added for logic out of reach"
+set logic_places $places
 set places [cover [concat $points $spots] $places [concat $points $spots] $reach]
 puts "Spares: [expr {[llength $places] - $covered}] groups added for spots of the rows out of reach"
+
+# Give flops only to groups among the logic. A flop is a clock sink, and one in an empty spot at
+# the core's edge widened the tree's sink region, which gave the tree another level of 64 buffers.
 set flop_reach [expr {round(($spare_flop_reach - $spare_allowance) * $dbu)}]
 set flop_places {}
-foreach place [cover [concat $points $spots] {} $places $flop_reach] {
+foreach place [cover $points {} $logic_places $flop_reach] {
   dict set flop_places $place 1
 }
 
