@@ -230,6 +230,10 @@ vt-share: $(BUILD)/3_place.odb
 # commit with the results.
 SIGNOFF_LOGS := build/signoff/logs
 
+# One sign-off run at a time. A run takes up to 12 GB, and three beside the ECO builds ran out of
+# memory in run signoff-9, so the chains build side by side and queue for sign-off.
+SIGNOFF_SLOT := flock build/signoff/.slot
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/dlt.lef
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "make signoff: base, I/O ECO and metal revision side by side, logs in $(SIGNOFF_LOGS)"
@@ -252,7 +256,8 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/views/dlt.lef
 
 signoff-base: $(BUILD)/6_final.gds
 	@failed=""; open=""; \
-	$(SIGNOFF) -D build=$(BUILD) --record --out build/signoff/dlt || failed="$$failed signoff"; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF_SLOT) $(SIGNOFF) -D build=$(BUILD) --record --out build/signoff/dlt || failed="$$failed signoff"; \
 	$(MAKE) power-split || failed="$$failed power-split"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	BUILD_DIR=$(BUILD)/final_checks tests/four_state/run $(BUILD)/6_final.v || failed="$$failed four-state"; \
@@ -305,15 +310,15 @@ eco-budget: $(BUILD)/6_final.gds
 # Continuous integration
 ci: model-test function metal-sim metal-cross place floorplan-check spare-spread vt-share four-state early
 
-# Release bars of the three revisions, side by side, against the figures committed in
+# Release bars of the three revisions, one run at a time, against the figures committed in
 # runs/signoff.csv
 release:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(SIGNOFF) -D build=$(BUILD) --release --out build/signoff/dlt_release \
+	@$(SIGNOFF_SLOT) $(SIGNOFF) -D build=$(BUILD) --release --out build/signoff/dlt_release \
 	  > $(SIGNOFF_LOGS)/dlt_release.log 2>&1 & base=$$!; \
-	signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_eco_release \
+	$(SIGNOFF_SLOT) signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_eco_release \
 	  > $(SIGNOFF_LOGS)/dlt_eco_release.log 2>&1 & eco=$$!; \
-	signoff run signoff/dlt_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_metal_release \
+	$(SIGNOFF_SLOT) signoff run signoff/dlt_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --release --out build/signoff/dlt_metal_release \
 	  > $(SIGNOFF_LOGS)/dlt_metal_release.log 2>&1 & metal=$$!; \
 	failed=""; \
 	wait $$base || failed="$$failed dlt"; \

@@ -72,7 +72,8 @@ eco-checks: $(ECO_BUILD)/6_final.gds
 # must keep. Every step runs even when one before it fails.
 eco-signoff: $(ECO_BUILD)/6_final.gds
 	@failed=""; \
-	signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --record --out build/signoff/dlt_eco \
+	mkdir -p build/signoff; \
+	$(SIGNOFF_SLOT) signoff run signoff/dlt_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --record --out build/signoff/dlt_eco \
 	  || failed="$$failed signoff"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	DLT_ODB=$(ECO_BUILD)/6_final.odb openroad -no_splash -no_init -exit flow/checks/spare_spread.tcl \

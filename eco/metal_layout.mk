@@ -109,7 +109,8 @@ metal-signoff: $(METAL_BUILD)/6_final.gds $(METAL_SYNTH)/1_synth.v
 	  BASE_NETLIST=$(BUILD)/6_final.v METAL_PATCHED_RUNS=hints_off METAL_LOCKED_RUNS=hot_zero \
 	  METAL_RUN_SECONDS=$(METAL_GL_SECONDS) > $(METAL_GL_LOG) 2>&1 & \
 	cross=$$!; \
-	signoff run signoff/dlt_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --record --out build/signoff/dlt_metal \
+	mkdir -p build/signoff; \
+	$(SIGNOFF_SLOT) signoff run signoff/dlt_metal.toml -D build=$(METAL_BUILD) -D base=$(BUILD) --record --out build/signoff/dlt_metal \
 	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory metal-layers || failed="$$failed metal-layers"; \
 	echo "metal signoff: waiting for the gate-level cross-checks"; \
