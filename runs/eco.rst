@@ -178,3 +178,53 @@ at 3% of the placed cells of the revision (0% of 40,124), and the own cell budge
 the base's 47,246 instances (0 of 1,417). Run signoff-5 judged the revision: ``SIGNOFF PASS
 dlt_eco``, 29 checks passed, the frozen check among them with the tree of 1,307 clock cells
 unchanged, and the ECO's own checks passed and failed on their broken inputs (runs/signoff.rst).
+
+Run eco-7
+---------
+
+``make eco THREADS=8`` as part of run signoff-9, on that run's base, with the routing of commit
+f8c8a68. In runs signoff-7 and signoff-8 the ECO had left 3 violations at the new pins of
+``hint_page[10]`` and ``hint_page[0]`` after three rounds. Two causes were found on a copy of
+signoff-8's base:
+
+- The detailed router reads the design once in a session and keeps it, with its violation
+  markers, for the next ``detailed_route``. In the signoff-8 log the design was read once for
+  four ``detailed_route`` calls, and every later call started with the 3 violations that the
+  first, stopped by DRT-1231, had left. Destroying the named nets in rounds 2 and 3 changed
+  nothing. The ECO now runs one ``detailed_route`` a session. A session that meets a pin without
+  access point, or leaves violations, writes the nets to route again to
+  ``eco_reroute_nets.txt`` and stops, and ``make eco`` starts a new one, three at most. On the
+  copy of signoff-8's base the second session ended with 0 violations.
+- ``hint_page[10]`` sat one M5 track from a 120 nm strap, 48 nm away, where M5's spacing table
+  asks 72 nm. Its jog left two V4 cuts 24 nm apart. Pins now keep that spacing from the straps.
+
+On signoff-9's base the first session routed the 30 hint nets with 0 violations in 13 minutes,
+and no pin lacked an access point. No event input or flush output endpoint was under 10 ps of
+slack, so nothing was repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-6 (signoff-8)
+     - eco-7 (signoff-9)
+   * - Sessions, router violations left
+     - 1 session of 4 routing rounds, 3
+     - 1, 0
+   * - Cells added, moved, resized
+     - n/a
+     - 0, 0, 0
+   * - Setup WNS at SS, hold WNS at FF
+     - not signed off
+     - +30.9 ps, +9.58 ps
+   * - Hint pins
+     - 30 on M5, north edge
+     - 30 on M5, x 227.052 to 240.492 um
+   * - Sign-off
+     - not run
+     - PASS, 29 checks, frozen 5 of 5
+
+``make eco-checks`` passed, with 0 cells added or moved and no change to the clock tree, the
+macros or the other pins, and its broken inputs failed. The spare spread check passes on the
+ECO's final block. Not exercised on a real base: a session that ends with violations, and the
+nets within 1 um of a violation that it then carries to the next session.

@@ -248,3 +248,73 @@ Not run: ``make metal-views``, the lock check, ``signoff --record``, and a secon
 ``THREADS=8``, so the independence of the result from the thread count rests on run metal-1.
 The ECO and the layer record were run as the recipes of eco/metal_layout.mk run them, but not
 through make, whose stamps would have built the base again.
+
+Run metal-3
+-----------
+
+``make metal-signoff metal-views THREADS=8`` as part of run signoff-9 (commit 4f7dfec), on that
+run's base with 56 spare groups. This is the first build of the revision through make. The ECO
+took one session, with no pin lacking an access point, and the detailed router left no violation
+after 13 minutes. Sign-off passed with ``--record``, and the gate-level cross-checks ran beside
+it.
+
+.. code-block:: text
+
+   metal ECO: 48 spare cells used, listed in build/dlt_metal/reports/metal_edit.rpt
+   metal ECO: 0 violations left by the detailed router, log build/dlt_metal/logs/6_metal_droute.log
+   Timing at metal, slow corner: setup WNS 22.5 ps, hold WNS 21.5 ps
+   Timing at metal, fast corner: setup WNS 317.9 ps, hold WNS 8.5 ps
+   SIGNOFF PASS dlt_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  hot_zero  921.8 s  as expected, stopped at its first error
+   FAIL  hints_off  60.8 s  as expected, stopped at its first error
+   make metal-cross: both cross-checks failed where they must
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (signoff-9)
+     - metal-3
+   * - Setup WNS at SS, sign-off
+     - +30.9 ps
+     - +22.5 ps
+   * - Hold WNS at SS and FF, sign-off
+     - +22.4 ps, +9.58 ps
+     - +21.0 ps, +9.34 ps
+   * - Cells added, removed, resized, moved, fill included
+     - n/a
+     - 0, 0, 0, 0
+   * - Spare cells used
+     - n/a
+     - 48
+   * - Nets with new connections, with changed wires (only moved by the router)
+     - n/a
+     - 90, 93 (3)
+   * - Power at TT
+     - 80.75 mW
+     - 80.75 mW
+
+The layer record lists changes on V1 to M7. Above M5 they are on ten nets, on V5, M6, V6 and
+M7 (0.26 um of M7 on one net), so a mask set for this revision needs the metal and via masks from
+V1 to M7, and M8, M9 and every base layer stay.
+
+.. code-block:: text
+
+   layer   removed    added  um removed  um added  nets
+   V1          286      334        0.00      0.00    90
+   M2          485      722      113.80    361.71    93
+   V2          393      886        0.00      0.00    90
+   M3          298      729      211.67    647.62    91
+   V3           57      375        0.00      0.00    72
+   M4           42      288      152.94    511.37    72
+   V4           16      118        0.00      0.00    24
+   M5           12       75      215.80    410.27    24
+   V5            4       25        0.00      0.00    10
+   M6            2       14       82.85    197.90    10
+   V6            0        2        0.00      0.00     1
+   M7            0        1        0.00      0.26     1
+
+Equivalence with the patched RTL synthesized again passed, frozen passed with 5 of 5 items, and
+sign-off's gate simulation ran the twelve runs of the patched bench on the revision's netlist.
+Not done: keeping the layers above M5 unchanged, which would need the held nets made special in
+a scratch session from the DEF. 

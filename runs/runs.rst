@@ -781,3 +781,28 @@ Sign-off runs on the sources and the placed database:
      - 92a97ec (flow inputs of 0b94d3e)
      - ``make signoff THREADS=8`` in a fresh clone with an empty build folder (synth-8 to final-8, eco-6)
      - The ECO left 3 router violations, so ``make signoff`` stopped. The base, judged by hand with ``--record``: SIGNOFF PASS, 27 checks, setup +34.4 ps at SS, hold +9.95 ps at FF, 80.39 mW. The spare spread check fails by 2.1 um. Record in runs/signoff.rst
+   * - metal-2
+     - 7cdfcbf (its scripts, before they were committed)
+     - The metal revision's ECO, timing, sign-off and gate-level cross-checks on a copy of the
+       blocks of signoff-8, run as the recipes run them
+     - Registered hint gate: setup +23.7 ps at SS (metal-1: -258.2), 48 spare cells, sign-off
+       passed every check but record (no ``--record``). Record in runs/metal.rst
+   * - signoff-9
+     - 9351d7b for the base's stages, 4f7dfec for the rest
+     - ``make final THREADS=8`` (twice, the first killed for memory in the routed repair), then
+       ``make signoff THREADS=8`` in a fresh clone with an empty build folder (synth-9 to final-9,
+       eco-7, metal-3), then ``make -k eco-signoff eco-views`` after the ECO's sign-off was killed
+       for memory
+     - SIGNOFF PASS for ``dlt`` (28 checks), ``dlt_eco`` (29) and ``dlt_metal`` (29), open:
+       register-skew. Setup +30.9 ps at SS, hold +9.58 ps at FF, power 80.75 mW, but clock network
+       power 5.77 mW and register skew 55.2 ps, both worse than signoff-8, from spare flops at the
+       core's edges. Record in runs/signoff.rst
+   * - eco-7
+     - 4f7dfec
+     - ``make eco THREADS=8`` (part of signoff-9)
+     - One session, 0 router violations, 0 cells added, moved or resized. Record in runs/eco.rst
+   * - metal-3
+     - 4f7dfec
+     - ``make metal-signoff metal-views THREADS=8`` (part of signoff-9)
+     - 48 spare cells, 0 router violations, setup +22.5 ps at SS, SIGNOFF PASS, both gate-level
+       cross-checks fail as they must. Record in runs/metal.rst
