@@ -466,14 +466,17 @@ with spares, and a configuration transfer landing while hint records are queued.
      - Time the fix on the routed base with extracted wires, as the metal revision's own run
        does, before the revision is released.
      - Timing of ``dlt_metal`` at SS and FF in its sign-off.
-     - Open. ``dlt_metal`` has not been built in this release yet.
+     - Confirmed and fixed. With the gate in the push cycle the revision missed setup at SS by
+       258 ps (run metal-1). The gate is now a register per bank, loaded with the threshold of
+       the compare cycle, and the revision met setup at SS with +22.5 ps in sign-off (run
+       metal-3).
    * - E2
      - The budget ends at the FIFO's entry and occupancy flops, but the push also decides the
        enables of the FIFO's leaf clock gates and may reach ``HINT_DROPS``.
      - Medium
      - Time every endpoint of the gated push terms.
      - Timing of ``dlt_metal`` in its sign-off, which times every endpoint.
-     - Open, with E1.
+     - Passed. Sign-off timed every endpoint of ``dlt_metal`` at SS, TT and FF (run metal-3).
    * - E3
      - The skew line of the budget takes 55 ps from release 1.2, against the 35 ps target.
      - Low
@@ -487,7 +490,8 @@ with spares, and a configuration transfer landing while hint records are queued.
      - The ECO script picks spares by distance from the cells it connects and reports each new
        wire's length.
      - The metal ECO's report of new wires.
-     - Open, with E1.
+     - Moot for the registered gate, which takes the threshold from the configuration copy and
+       carries it to a spare flop near each bank (run metal-3, metal_edit.rpt).
    * - E5
      - Each group holds one NOR3 and two AND2, so a bank's fix needs two groups, but the spread
        check guarantees only one complete group within 30 um of each cell.
@@ -495,14 +499,15 @@ with spares, and a configuration transfer landing while hint records are queued.
      - The specification gives the distances of the two nearest groups of each FIFO from the
        closing run. A second group can sit up to 50 um further.
      - ``make spare-spread`` and the metal ECO's report.
-     - Open. A group that holds a whole bank's fix was not added in this release.
+     - The ECO drew 48 cells from several groups per bank and met timing (run metal-3). A
+       group that holds a whole bank's fix was not added.
    * - E6
      - The second group of bank 0 and the nearest of bank 2 can be the same group, which holds
        one NOR3 for both fixes.
      - Medium
      - The ECO script takes each spare once and fails when a bank finds no free cell of a kind.
      - The metal ECO's report of the spares used.
-     - Open, with E1.
+     - Fixed in eco/metal_eco.tcl, which takes only free spares, each once (run metal-3).
    * - E7
      - The flops have only ``QN``, so a push term may exist only inverted, and the recipe then
        needs an inverter and a NAND2 per way.
@@ -510,14 +515,15 @@ with spares, and a configuration transfer landing while hint records are queued.
      - The ECO script derives the polarity from the netlist and uses the AOI21 or OAI21 of a
        group where a fifth NAND2 is needed.
      - Equivalence of ``dlt_metal`` against the patched RTL.
-     - Open, with E1.
+     - Passed. Equivalence of ``dlt_metal`` with the patched RTL passed (run metal-3).
    * - E8
      - The reach is Manhattan distance, but M2 and M3 are blocked over the keep-out, which
        lies about 1 um from the hint FIFOs of banks 0 and 2.
      - Low
      - The metal ECO's wires are measured as routed.
      - The metal ECO's report of new wires.
-     - Open, with E1.
+     - The router left no violation and the revision met timing with extracted wires (run
+       metal-3).
    * - E9
      - The flop column of the count table follows a flop reach of twice the group reach, not
        the fixed 60 um.
@@ -541,8 +547,8 @@ with spares, and a configuration transfer landing while hint records are queued.
      - Run the spread check on ``dlt_eco``'s final database, and state which revision carries
        the hint change.
      - ``make spare-spread DLT_ODB=`` on ``dlt_eco``.
-     - Open. ``dlt_eco`` does not carry the hint change in release 1.3, and the spread check was
-       not run on it in this release yet.
+     - ``dlt_eco`` does not carry the hint change in release 1.3. The spread check runs on its
+       final block in ``make eco-signoff`` and passed (run signoff-9).
    * - E12
      - The metal revision's frozen rule was not stated, and the spread check fails on it by
        design once spares are used.
@@ -550,7 +556,7 @@ with spares, and a configuration transfer landing while hint records are queued.
      - ``dlt_metal``'s sign-off configuration keeps ``base_layers``, the clock tree, ports, pins
        and outline. The spread check is not run on it.
      - The ``frozen`` check of ``dlt_metal``.
-     - Open, with E1.
+     - Passed, 5 of 5 items with ``base_layers`` kept (run metal-3).
    * - E13
      - In the netlist the drop count may take the push term from another branch than the one
        the fix cuts, so ``HINT_DROPS`` could still count at a threshold of 0.
@@ -558,7 +564,8 @@ with spares, and a configuration transfer landing while hint records are queued.
      - Cut every fanout of the push term, and prove it.
      - Equivalence of ``dlt_metal`` and its patched testbench run ``hints_off`` on its final
        netlist.
-     - Open, with E1.
+     - Passed. Equivalence holds, and sign-off's gate simulation ran ``hints_off`` with the
+       other patched runs on the final netlist (run metal-3).
    * - E14
      - The count of 20 held records relies on the east strip's hint transfer register taking a
        queue credit, which the specification does not state.
