@@ -837,8 +837,8 @@ the flop reach needs. The groups added for the empty spots of the rows (section 
 flop. A flop is a clock sink, and in run signoff-9, where those groups could take flops too, a
 flop at the south edge and three at the east edge widened the tree builder's sink region, which
 gave the tree another level of 64 ``BUFx12`` and raised the clock network's power from 5.36 to
-5.77 mW. The first placement with spares has 45 groups for the logic and about 11 for the empty
-spots, with 14 flops, about 850 cells or 2.1% of the about 39,700 logic cells. The table applies
+5.77 mW. In run signoff-10 the placement has 45 groups for the logic and 11 for the empty spots,
+with 14 flops, which makes 854 cells, or 2.2% of the about 39,700 logic cells. The table applies
 the rule for the logic alone to the placed block of the run without spares, which is why its
 count for 30 um differs a little from the run's. Its flop column takes a flop reach of twice the
 group reach, which is the block's 60 um at 30 um. The reach of 30 um is the shortest that keeps
@@ -917,9 +917,10 @@ has a group within reach, whatever stage adds it.
 The groups are placed 4 um inside the reach, which covers the group's own size and its
 legalization. A group is laid out in rows of 2.5 um and moved by up to 5 um to a spot where the
 cut rows hold it whole, so that no group straddles a macro halo or the keep-out. Cells that
-global placement leaves over a macro until legalization are not taken as places. The first
-placement with spares moved 3 groups by 0.7 um at most, met the reach with 1.9 um to spare, and
-its widest group spans 3.3 um between its farthest cells.
+global placement leaves over a macro until legalization are not taken as places. In run
+signoff-10 the placement moved 5 groups by 0.92 um at most, and on the final block every logic
+cell lies within 28.1 um of a complete group, 1.9 um inside the reach, and the widest group
+spans 3.6 um between its farthest cells.
 
 The buffers serve a wire across the core, which is 244 x 195 um, up to about 440 um Manhattan. A
 ``BUFx4`` adds 1.1 ps/fF at SS, and with 33 ps of its own, a repeater every 60 um on M2 and M3

@@ -228,3 +228,13 @@ slack, so nothing was repaired.
 macros or the other pins, and its broken inputs failed. The spare spread check passes on the
 ECO's final block. Not exercised on a real base: a session that ends with violations, and the
 nets within 1 um of a violation that it then carries to the next session.
+
+Run eco-8
+---------
+
+``make eco THREADS=8`` as part of run signoff-10. The first session stopped on DRT-1231 at
+``g_bank[1].u_bank.u_flush_fifo.g_entry[2].data[24]$_DFFE_PP_/SE`` and wrote ``scan_en_0_457``
+to ``eco_reroute_nets.txt``, and the second session routed the 30 hint nets and that net with 0
+violations. Setup WNS at SS +35.4 ps and hold WNS at FF +8.3 ps in the flow, +35.4 ps and
++8.34 ps in sign-off, which passed with 29 checks. ``make eco-checks`` and the spare spread check
+on the ECO's final block passed.

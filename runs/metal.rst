@@ -318,3 +318,15 @@ Equivalence with the patched RTL synthesized again passed, frozen passed with 5 
 sign-off's gate simulation ran the twelve runs of the patched bench on the revision's netlist.
 Not done: keeping the layers above M5 unchanged, which would need the held nets made special in
 a scratch session from the DEF. 
+
+Run metal-4
+-----------
+
+``make metal-signoff metal-views THREADS=8`` as part of run signoff-10. The first ECO session
+stopped on the same pin as the I/O ECO (``scan_en_0_457``), and the second routed with 0
+violations. 48 spare cells, 89 nets with new connections and 92 with changed wires, 3 of them
+only moved by the router. Sign-off passed with 29 checks: setup +22.9 ps at SS, hold +25.6 ps at
+SS and +8.56 ps at FF. The locked bench failed ``hot_zero`` on the revision's netlist after
+786 s and the patched bench failed ``hints_off`` on the base's after 35 s, each on its own
+message. Wires changed on V1 to M6, on nine nets above M5 (V5 and M6). runs/metal_layout.png is
+drawn from this run.

@@ -806,3 +806,22 @@ Sign-off runs on the sources and the placed database:
      - ``make metal-signoff metal-views THREADS=8`` (part of signoff-9)
      - 48 spare cells, 0 router violations, setup +22.5 ps at SS, SIGNOFF PASS, both gate-level
        cross-checks fail as they must. Record in runs/metal.rst
+   * - signoff-10
+     - 603eda1 for the base's stages, 6776792 for the rest
+     - ``make final THREADS=8`` in a fresh clone (synthesis and floorplan taken from signoff-9's
+       build with the same inputs; place-12 to final-10), then ``make signoff THREADS=8`` (eco-8,
+       metal-4)
+     - ``make signoff`` exit 0 in 45 minutes, open: register-skew. SIGNOFF PASS for ``dlt`` (28
+       checks), ``dlt_eco`` (29) and ``dlt_metal`` (29). Setup +35.4 ps at SS, hold +8.34 ps at
+       FF, power 80.39 mW, clock network 5.36 mW, register skew 54.4 ps (own) and 48.5 ps
+       (sign-off). Record in runs/signoff.rst
+   * - eco-8
+     - 6776792
+     - ``make eco THREADS=8`` (part of signoff-10)
+     - Two sessions (DRT-1231 in the first), 0 router violations, 0 cells changed. Record in
+       runs/eco.rst
+   * - metal-4
+     - 6776792
+     - ``make metal-signoff metal-views THREADS=8`` (part of signoff-10)
+     - Two sessions, 48 spare cells, setup +22.9 ps at SS, SIGNOFF PASS, both cross-checks fail
+       as they must. Record in runs/metal.rst
