@@ -9,61 +9,44 @@ ring on its own 100 MHz clock, full scan and clock gating.
 
 ![Layout of the base revision](runs/layout.png)
 
-The picture shows the final block of run final-8 (run signoff-8, with spare cells) with the fill taken out (`make picture`): the
+The picture shows the final block of run final-10 (run signoff-10, with spare cells) with the fill taken out (`make picture`): the
 twelve macros in two bands with their channels, the keep-out (red) west of the middle, the cells
 (blue), events entering on the west edge, flush and hint ports on the east edge and the register
 ring on the south edge. The routed picture with fill is [runs/route.png](runs/route.png).
 
 ## Status
 
-**Release 1.3 is under way and not released. Release 1.2's sign-off did not reproduce.** The
-release 1.2 commit is still the last release in the table below.
+**Release 1.3 is not released.** Release 1.2's sign-off did not reproduce: `make signoff
+THREADS=8` from a fresh clone of commit 18650d2, with an empty build folder and an empty HOME,
+exited 2 after 148 minutes, with `dlt` and `dlt_eco` both failing hold at SS by -3.94 ps on one
+endpoint (`scan_in[10]` to `g_bank[0].u_bank.issue_tag[5]$_DFF_P_/SI`), the flow's own timing
+reading +9.8 ps there, and figures that differed from release 1.2's (setup +14.4 ps against
++5.2). The release 1.2 commit is still the last release in the table below.
 
-`make signoff THREADS=8` was run again from a fresh clone of commit 18650d2 on another machine,
-with an empty build folder and an empty HOME and only `PATH`, `FLOW_HOME` and `PYTHON_EXE` set.
-It took 148 minutes and exited 2 with `make signoff: failed: signoff shift-timing eco-signoff`:
+The causes are fixed in the flow (runs/cts.rst, runs/route.rst). Every stage reads the
+constraints after its parasitics, so that it takes the port reference register as sign-off does,
+and `optimize_mirroring`, whose result followed the length of the build path, is no longer run.
 
-- `dlt` and `dlt_eco` both ended SIGNOFF FAIL on slack, with 26 and 27 checks passed. Hold at SS
-  failed in `func` and in `shift` by -3.94 ps on one of 18,661 endpoints, `scan_in[10]` to
-  `g_bank[0].u_bank.issue_tag[5]$_DFF_P_/SI`. The shift timing check failed at SS with hold
-  -3.2 ps.
-- The flow's own timing of that block read setup +14.4 ps and hold +9.8 ps at SS, so the flow
-  missed the hold failure that sign-off found.
-- The figures differed from release 1.2's: setup +14.4 ps (+5.2), cell area 6,461.27 um2
-  (6,470.28), power 80.37 mW (80.46), wire length 426,395 um (426,688). The synthesized cell
-  count was equal (37,853).
-- The tree stage had already parted from run cts-24 (577 hold buffers at the tree against 616).
+Run signoff-10 (the base's stages at commit 603eda1, the rest at 6776792) built the release 1.3
+base with spare cells, the I/O ECO revision and the metal revision `dlt_metal`. `make signoff`
+took 45 minutes and exited 0, open on register skew, and all three revisions pass sign-off:
 
-Both causes are found and fixed in the flow (runs/cts.rst, runs/route.rst):
+- `dlt`: SIGNOFF PASS, 28 checks. Setup +35.4 ps at SS, hold +26.0 ps at SS and +8.34 ps at FF.
+  The flow's final session names sign-off's reference registers in `func` and gives its worst
+  setup and hold to within 0.01 ps at SS and FF.
+- `dlt_eco`: SIGNOFF PASS, 29 checks. The ECO routes clean (run eco-8) since each
+  `detailed_route` runs in a session of its own. A second one in the same session had kept the
+  first's violations, which left 3 in runs signoff-7 and signoff-8.
+- `dlt_metal`: SIGNOFF PASS, 29 checks, with `[frozen]` keeping the base layers. 48 spare cells
+  wired on metal, setup +22.9 ps at SS, and both gate-level cross-checks fail as they must (run
+  metal-4).
 
-- The flow chose the port reference register when it read the SDC, before the stage's
-  parasitics, while sign-off reads its SPEF first. Every stage now reads the constraints after
-  its parasitics. The final stage also times the block in sign-off's modes, one corner a session
-  (`flow/scripts/final_modes.tcl`). On the block of run signoff-8 it names sign-off's reference
-  pins in `func` at SS and FF and gives its worst setup and hold there to within 0.01 ps.
-- `optimize_mirroring` gave another placement whenever the length of the build path changed
-  (runs rep-1 to rep-9). It is no longer run. Placement and tree stage now repeat exactly with
-  build paths of 26 and 62 characters.
-
-Run signoff-8 is the first run of the release 1.3 base, with 45 spare cell groups (689 cells),
-setup repaired to 35 ps at global routing and on the routed block, and the scan shift check by
-position. It was `make signoff THREADS=8` at commit 0b94d3e's flow in a fresh clone with an
-empty build folder. Its base passes sign-off, but the run is not a release:
-
-- Base `dlt`: SIGNOFF PASS, 27 checks passed, recorded with `--record` in runs/signoff.csv (the
-  sign-off command was run by hand on the run's block, in a clone with no locked files beside it,
-  so the lock check was not applicable). Setup +34.4 ps at SS, hold +25.8 ps at SS and
-  +9.95 ps at FF, power 80.39 mW at TT with 5.36 mW in the clock network, register skew 51.3 ps
-  in `make register-skew`, 1,003 hold buffers.
-- `make signoff` itself stopped before sign-off: the I/O ECO (`make eco`) left 3 detailed router
-  violations at two hint pins after three routing rounds, so `dlt_eco` was not built and is not
-  signed off in this run. The same two hint nets failed in run signoff-7.
-- The spread check of the spare cells fails on the final block: 2 buffers added by repair after
-  placement lie 32.1 um from a complete group, against the 30 um reach.
-- The metal revision `dlt_metal` has its RTL, reference model and testbench patches, which pass
-  and cross-check in CI (`make metal-sim metal-cross`), but its layout ECO is not built yet.
-- The flow's shift mode timing differs from sign-off's by up to 6.6 ps (setup) and 5.1 ps (hold),
-  because OpenSTA passes no clock through a clock gate whose test enable is held at 1.
+It is not released because register skew got worse: 54.4 ps in `make register-skew` against
+51.3 ps in run signoff-8, while this job must not worsen it. The tree is the same as in
+signoff-8, and the difference lies in the routed clock wires (runs/signoff.rst). Run signoff-9
+before it had also worsened clock network power (5.77 mW), from spare flops at the core's edges,
+which commit 603eda1 fixed (5.36 mW in signoff-10). `make release` was started on the blocks of
+signoff-10 and had not ended when this was written.
 
 ## Releases
 
@@ -86,28 +69,29 @@ macro on 22 to 36% of the cycles.
 
 ## Release 1.3 targets so far
 
-The job of release 1.3 set these targets. The figures come from run signoff-8 (commit 92a97ec
-with the flow inputs of 0b94d3e) unless the row says otherwise, with release 1.2's figure
+The job of release 1.3 set these targets. The figures come from run signoff-10 (the base's stages
+at commit 603eda1, the rest at 6776792) unless the row says otherwise, with release 1.2's figure
 (signoff-6) in brackets. Runs are recorded in [runs/signoff.rst](runs/signoff.rst),
-[runs/route.rst](runs/route.rst) and [runs/cts.rst](runs/cts.rst).
+[runs/route.rst](runs/route.rst), [runs/cts.rst](runs/cts.rst), [runs/eco.rst](runs/eco.rst) and
+[runs/metal.rst](runs/metal.rst).
 
 | Figure | Required | Result | Met |
 |---|---|---|---|
-| Flow's final timing against sign-off's, base, SS and FF | same port reference pin, worst setup and hold within 1 ps in sign-off's modes | `func`: same pins, equal to 0.01 ps at SS and FF. `shift`: other pin at SS, up to 6.6 ps apart | `func` yes, `shift` no |
-| Repeat of placement and tree stage at `THREADS=8` | the same database | the same MD5 with build paths of 26 and 62 characters (rep-8, rep-9, flow without `optimize_mirroring`) | yes |
-| Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +34.4 ps (+5.2 ps) | yes, aim no |
-| Hold WNS at SS and FF, every revision | at least 0 | base +25.8 ps and +9.95 ps (+17.9, +4.0). `dlt_eco` and `dlt_metal` not built | base yes |
-| Register skew at SS, own check | at most 51.4 ps (35 ps target stands) | 51.3 ps | yes, 35 ps no |
-| Hold buffers, all stages | at most 1,140, aim 1,069 | 1,003 (655, 346, 2) | yes |
+| Flow's final timing against sign-off's, base, SS and FF | same port reference pin, worst setup and hold within 1 ps in sign-off's modes | `func`: same pins, equal to 0.01 ps at SS and FF. `shift`: the flow reads hold 20.31 ps at SS against sign-off's 25.97 | `func` yes, `shift` no |
+| Repeat of placement and tree stage at `THREADS=8` | the same database | the same MD5 with build paths of 26 and 62 characters (rep-8, rep-9) | yes |
+| Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +35.4 ps (+5.2 ps) | yes, aim no |
+| Hold WNS at SS and FF, every revision | at least 0 | base +26.0 and +8.34 ps, `dlt_eco` +26.0 and +8.34 ps, `dlt_metal` +25.6 and +8.56 ps (+17.9, +4.0) | yes |
+| Register skew at SS, own check | at most 51.4 ps (35 ps target stands) | 54.4 ps, 48.5 ps in sign-off (signoff-8: 51.3 ps, 45.9 ps) | no |
+| Hold buffers, all stages | at most 1,140, aim 1,069 | 1,004 (655, 346, 3) | yes |
 | Power at TT | at most 81.3 mW | 80.39 mW (80.5) | yes |
-| Clock network power at TT | at most 5.52 mW (4.19 mW row stands) | 5.36 mW (5.47) | yes, 4.19 mW no |
-| Standard-cell area without spares | at most 6,470.28 um2 | 6,458.37 um2 (6,522.81 with the 64.44 um2 of spares) | yes |
-| Spare cells | count, mix and spacing as derived, spread check passing | 689 cells (1.74%), 45 groups, 14 flops. Spread check passes at placement and fails on the final block by 2.1 um for 2 repair buffers | no |
-| `dlt_metal` base layers, clock tree, ports, pins, outline | unchanged | not built | no |
-| `dlt_metal` function | patched bench passes on RTL and final netlist, cross-checks fail | RTL: 13 patched runs pass, both cross-checks fail as they must (`make metal-sim metal-cross`). Final netlist: not built | RTL only |
-| `dlt_metal` layers changed | recorded per layer, nothing above M5 | not built | no |
+| Clock network power at TT | at most 5.52 mW (4.19 mW row stands) | 5.36 mW (5.47; signoff-9: 5.77) | yes, 4.19 mW no |
+| Standard-cell area without spares | at most 6,470.28 um2 | 6,458.43 um2 (6,537.63 with the 79.20 um2 of spares) | yes |
+| Spare cells | count, mix and spacing as derived, spread check passing | 854 cells (2.2%), 56 groups, 14 flops. Spread check passes on the placed block, the final base and `dlt_eco` | yes |
+| `dlt_metal` base layers, clock tree, ports, pins, outline | unchanged | frozen 5 of 5 items | yes |
+| `dlt_metal` function | patched bench passes on RTL and final netlist, cross-checks fail | 13 patched runs pass on the RTL and 12 in sign-off's gate simulation. The locked bench fails `hot_zero` on the final netlist and the patched bench fails `hints_off` on the base's | yes |
+| `dlt_metal` layers changed | recorded per layer (aim: nothing above M5) | V1 to M6 recorded, 9 nets on V5 and M6 | yes, aim no |
 | Throughput and eviction latency, base | unchanged | 1,774 and 2,000 per 1,000 cycles, 7 cycles | yes |
-| Every locked limit: `dlt`, `dlt_eco`, `dlt_metal` | SIGNOFF PASS | `dlt` PASS. `dlt_eco` not built (ECO router violations), `dlt_metal` not built | no |
+| Every locked limit: `dlt`, `dlt_eco`, `dlt_metal` | SIGNOFF PASS | PASS, PASS, PASS | yes |
 
 ## Release 1.2 against release 1.1
 
@@ -173,51 +157,55 @@ base, the ECO and the metal revision.
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, integration notes, pin map, timing and IR summary and the design
-  review table in doc/, with the reviews of the release 1.1 and 1.2 clock plans.
-- Murphi models of the messages and of the bank pipeline (`make model`), and the Python
-  reference model with its unit tests.
 - RTL of every unit at full size, and a testbench of twelve runs that catches all drawn mutants
   at 100% line and branch coverage. The testbench is locked from release 1.0 on, and the macro
   clock gates of release 1.2 pass it unchanged.
-- The flow from synthesis to GDS with scan stitched by location and reordered on the tree, a
-  `clk` tree with its register clock gates copied to the leaves, each macro clocked through a gate of
-  its own ahead of the registers at FF, routed repair on extracted wires, and the hand-off
-  views of both revisions (`make views`).
+- The flow from synthesis to GDS with spare cell groups placed after global placement, scan
+  stitched by location and reordered on the tree, a `clk` tree with its register clock gates
+  copied to the leaves, each macro clocked through a gate of its own ahead of the registers at FF,
+  routed repair on extracted wires, and the hand-off views of the three revisions (`make views`).
 - The I/O ECO revision, made by script on the base's routed database (`make eco`), with its own
   constraints, sign-off configuration and checks.
+- The metal revision `dlt_metal`, made from spare cells on metal only by script on the base's
+  routed database (`make metal`), with patches of the RTL, the bench, its reference model and the
+  Python model, its own sign-off configuration with `[frozen]` base layers, a layer record and
+  gate-level cross-checks (eco/metal_layout.md).
 - The project's own checks, each shown failing on a broken input: floorplan and scan rules
-  (chain ends included), four-state reset run, SLVT share, scan shift simulation, shift timing
-  with `scan_en` free, register skew, ECO budgets of the base, the power split by clock class,
-  and the ECO's SDC budget, cell budget, clock tree, fixed objects and hint pin checks.
-- One uninterrupted `make signoff` from a clean checkout (run signoff-6), with both revisions
-  passing sign-off.
+  (chain ends included), spare spread, four-state reset run, SLVT share, scan shift simulation
+  by flop position, shift timing with `scan_en` free, register skew, ECO budgets of the base, the
+  power split by clock class, the ECO's SDC budget, cell budget, clock tree, fixed objects and
+  hint pin checks, and the metal revision's patch, cross-check and layer record checks.
 
-Open (the first two in signoff/pending):
-- Register skew: 51.3 ps at SS on the final block of run signoff-8 (45.9 ps in sign-off's figure)
-  against the 35 ps target. Balancing on the global route's parasitics was not tried.
-- Clock network power at TT: 5.36 mW in run signoff-8 against release 1.0's 4.19 mW. The tree
-  above the leaves takes the clock on every cycle. Larger leaves (run cts-19) and subtrees gated
-  at their roots for the large gates (run cts-21) were tried at the tree stage and not taken.
-- The I/O ECO leaves 3 detailed router violations at the new north-edge pins of `hint_page[10]`
-  and `hint_page[0]` after three routing rounds (runs signoff-7 and signoff-8), so `dlt_eco` is
-  not built on the release 1.3 base and `make signoff` stops before sign-off.
-- The spare spread check fails on the final block of run signoff-8: two buffers that repair added
-  after placement lie 32.1 um from a complete group, against the 30 um reach.
-- The metal revision `dlt_metal` has its RTL, model and testbench patches and their checks. Its
-  layout ECO, sign-off configuration and gate-level cross-checks are not in the repository yet.
-- The flow's `shift` mode timing differs from sign-off's by up to 6.6 ps, because OpenSTA passes
-  no clock through a clock gate whose test enable is held at 1, while sign-off times those flops.
+Open:
+- Release 1.3 is not released: `make release` has not been run on a block built with commit
+  603eda1's spare flops.
+- Register skew (signoff/pending): 35 ps target, missed in every release. Balancing on the global
+  route's parasitics was not tried.
+- Clock network power (signoff/pending): release 1.0's 4.19 mW is missed. The tree above the
+  leaves takes the clock on every cycle.
+- The metal revision changes wires on V5, M6, V6 and M7 as well as on V1 to M5 (run metal-3),
+  because the router moves a few changed nets up. Holding the upper layers needs the held nets
+  made special in a scratch session from the DEF, which was not tried. Its setup slack at SS,
+  +22.5 ps, is below the base's 30 ps margin, although it passes sign-off.
+- The flow's `shift` mode timing differs from sign-off's by a few ps (up to 6.6 ps in run
+  signoff-8), because OpenSTA passes no clock through a clock gate whose test enable is held at
+  1, while sign-off times those flops. Shift timing is judged with `scan_en` free by `make
+  shift-timing`.
+- The routed repair of the base still routes its rounds within one session, which the I/O ECO
+  showed to keep the first round's violations. The repair left none in runs signoff-8 and
+  signoff-9.
+- The patched bench passes with the hint gate in the push cycle as well as with the registered
+  gate, so the exact cycle of the rule rests on the RTL, the interface and equivalence.
 - The scan shift simulation covers the shift only. Capture with `scan_en` at 0 is not simulated,
   so a flop whose scan enable is stuck at 1 still passes it, and its cell models carry no delay
   beyond the 10 ps on each flop output.
 - Review findings D6 (a core reset must follow any scan test) and D9 (hops from early into late
-  sibling leaves still take hold buffers) stand as rules and costs. Findings E1 to E16 of the
-  spare cells and the metal revision are open until `dlt_metal` is built (doc/design_review.rst).
-- runs/paths.rst still holds release 1.2's worst paths (run signoff-6).
-- runs/signoff.csv holds the base figures of run signoff-8 and the `dlt_eco` figures of release
-  1.2, so `make release` on this commit compares the base with signoff-8 and cannot judge
-  `dlt_eco`, which is not built.
+  sibling leaves still take hold buffers) stand as rules and costs. Of the review of the spare
+  cells and the metal revision, E3 stands, E5 is answered without a group that holds a whole
+  bank's fix, and E14 to E16 are open in the text (doc/design_review.rst).
+- `make signoff` builds the two ECO revisions side by side while the base's sign-off runs. From
+  the peaks in the logs of run signoff-9 (13.5 and 15.1 GB for the two detailed routers, 7.4 GB
+  seen for one sign-off run), that needs about 36 GB, which was not measured as a whole.
 
 The design is flat, so there is no hierarchy and no flat-timing script for one.
 
@@ -233,8 +221,8 @@ Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: model unit tests, `signoff` on the sources with the bench, mutants and coverage, the flow through placement, the floorplan, SLVT and four-state checks, and `signoff --early` on the placed block |
-| `make signoff` | Rebuilds the base to GDS, the ECO revision and the hand-off views of both, runs the whole sign-off of both with `--record` and every own check on both; 118 minutes from an empty build folder with `THREADS=8` (run signoff-6). An own check that fails and is listed in signoff/pending ends it as open rather than failed |
-| `make release` | `signoff run --release` on both revisions, against the figures committed in runs/signoff.csv |
+| `make signoff` | Rebuilds the base to GDS and its views, then builds, signs off with `--record`, checks and writes the views of the base, the I/O ECO and the metal revision in three chains side by side, with one sign-off run at a time; 45 minutes after the base's final stage with `THREADS=8` (run signoff-10). An own check that fails and is listed in signoff/pending ends it as open rather than failed |
+| `make release` | `signoff run --release` on the three revisions, one at a time, against the figures committed in runs/signoff.csv |
 | `make sim` | Builds the testbench and runs its twelve runs |
 | `make model` | Runs both Murphi models (minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `fix`, `final`, `views` | The flow, one stage after the other, each saving a database in build/dlt |
