@@ -177,20 +177,24 @@ Closed:
   hint pin checks, and the metal revision's patch, cross-check and layer record checks.
 
 Open:
-- Release 1.3 is not released: `make release` has not been run on a block built with commit
-  603eda1's spare flops.
-- Register skew (signoff/pending): 35 ps target, missed in every release. Balancing on the global
-  route's parasitics was not tried.
+- Release 1.3 is not released. Register skew got worse than in run signoff-8 (54.4 against
+  51.3 ps in run signoff-10) with the same tree, from the routed clock wires, and this job must
+  not worsen it. The spare groups in empty spots are the likely cause, which was not shown.
+- Register skew (signoff/pending): the 35 ps target is missed in every release. Balancing on the
+  global route's parasitics was not tried.
 - Clock network power (signoff/pending): release 1.0's 4.19 mW is missed. The tree above the
   leaves takes the clock on every cycle.
-- The metal revision changes wires on V5, M6, V6 and M7 as well as on V1 to M5 (run metal-3),
-  because the router moves a few changed nets up. Holding the upper layers needs the held nets
-  made special in a scratch session from the DEF, which was not tried. Its setup slack at SS,
-  +22.5 ps, is below the base's 30 ps margin, although it passes sign-off.
+- The metal revision changes wires on V5 and M6 as well as on V1 to M5 (run metal-4; up to M7
+  in run metal-3), because the router moves a few changed nets up. Holding the upper layers needs
+  the held nets made special in a scratch session from the DEF, which was not tried. Its setup
+  slack at SS, +22.9 ps, is below the base's 30 ps margin, although it passes sign-off.
+- Both ECOs start a second session in most runs, because the detailed router finds a scan
+  enable pin without an access point (DRT-1231) that the edit did not touch.
 - The flow's `shift` mode timing differs from sign-off's by a few ps (up to 6.6 ps in run
   signoff-8), because OpenSTA passes no clock through a clock gate whose test enable is held at
   1, while sign-off times those flops. Shift timing is judged with `scan_en` free by `make
-  shift-timing`.
+  shift-timing`. In run signoff-10 the flow read hold 20.31 ps at SS and 12.14 ps at FF against
+  sign-off's 25.97 and 8.34 ps.
 - The routed repair of the base still routes its rounds within one session, which the I/O ECO
   showed to keep the first round's violations. The repair left none in runs signoff-8 and
   signoff-9.
