@@ -825,3 +825,8 @@ Sign-off runs on the sources and the placed database:
      - ``make metal-signoff metal-views THREADS=8`` (part of signoff-10)
      - Two sessions, 48 spare cells, setup +22.9 ps at SS, SIGNOFF PASS, both cross-checks fail
        as they must. Record in runs/metal.rst
+   * - release-5
+     - 6776792 (blocks of signoff-10)
+     - ``make release THREADS=8``
+     - SIGNOFF PASS for ``dlt`` (29 checks), ``dlt_eco`` (30) and ``dlt_metal`` (30) with
+       ``--release``, 31 minutes. Record in runs/signoff.rst

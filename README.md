@@ -45,8 +45,9 @@ It is not released because register skew got worse: 54.4 ps in `make register-sk
 51.3 ps in run signoff-8, while this job must not worsen it. The tree is the same as in
 signoff-8, and the difference lies in the routed clock wires (runs/signoff.rst). Run signoff-9
 before it had also worsened clock network power (5.77 mW), from spare flops at the core's edges,
-which commit 603eda1 fixed (5.36 mW in signoff-10). `make release` was started on the blocks of
-signoff-10 and had not ended when this was written.
+which commit 603eda1 fixed (5.36 mW in signoff-10). `make release` on the blocks of signoff-10 (run
+release-5) passes the release bars for all three revisions, 29, 30 and 30 checks, which do not
+include the project's own targets.
 
 ## Releases
 
@@ -177,7 +178,7 @@ Closed:
   hint pin checks, and the metal revision's patch, cross-check and layer record checks.
 
 Open:
-- Release 1.3 is not released. Register skew got worse than in run signoff-8 (54.4 against
+- Release 1.3 is not released, although `make release` passes (run release-5). Register skew got worse than in run signoff-8 (54.4 against
   51.3 ps in run signoff-10) with the same tree, from the routed clock wires, and this job must
   not worsen it. The spare groups in empty spots are the likely cause, which was not shown.
 - Register skew (signoff/pending): the 35 ps target is missed in every release. Balancing on the
