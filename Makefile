@@ -95,7 +95,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 
 # Timing and slew repair on the extracted routed block, routing only what changed
 $(BUILD)/fix.stamp: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_route.odb flow/scripts/route_fix.tcl $(REROUTE) $(SETUP) $(SDC_FILES) -- THREADS=$(THREADS)
+	@$(STAMP) $@ $(BUILD)/5_route.odb flow/scripts/route_fix.tcl flow/dlt/skew_trim.tcl $(REROUTE) $(SETUP) $(SDC_FILES) -- THREADS=$(THREADS)
 
 $(BUILD)/5_3_fix.odb: $(BUILD)/fix.stamp
 	$(OPENROAD) flow/scripts/route_fix.tcl 2>&1 | tee $(LOGS)/5_3_fix.log

@@ -5,6 +5,7 @@ source flow/lib/timing.tcl
 source flow/lib/checks.tcl
 source flow/lib/reroute.tcl
 source flow/dlt/setup.tcl
+source flow/dlt/skew_trim.tcl
 set_thread_count $threads
 set start_time [clock seconds]
 
@@ -16,6 +17,16 @@ set fix_slew_margin 10
 # changed nets again moves it. Run fix-9 reached +36.2 ps from +8.5 ps with this margin on the
 # routed block of release 1.2, by resizing 13 cells.
 set fix_setup_margin 35
+
+# Register skew trim: the early leaves are delayed until the spread at SS reads no more than
+# 46 ps on the extracted wires. Release 1.2 reached 51.4 ps, and routing every wire again in this
+# stage moved register arrivals by up to 4.5 ps in run signoff-10 (standard deviation 0.6 ps,
+# the routed block against the repaired one). The core configuration copy keeps its clock, since
+# the metal revision's hint gate starts there with the least setup slack of that revision.
+set skew_trim_target 46.0
+set skew_trim_guard 3.0
+set skew_trim_cell BUFx2_ASAP7_75t_L
+set skew_trim_keep {u_cfg_cross.copy*}
 
 read_corners $setup_corner $hold_corner $vt_list $macros
 read_db $build_dir/5_route.odb
@@ -45,6 +56,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set before [reroute_snapshot]
 global_route -start_incremental
+
+# Delay the early leaves, then read the extracted wires again, so that every net that kept its
+# pins has its wires back in the timing. The moved leaf pins are named in STA-1651 warnings.
+skew_trim $skew_trim_target $skew_trim_guard $skew_trim_cell $fix_setup_margin $skew_trim_keep
+foreach scene {slow fast} {
+  read_spef -corner $scene $build_dir/5_route.spef
+}
+report_corner_slack trim
 
 # Repair slew, setup at SS and hold at both corners on the extracted wires
 repair_design -slew_margin $fix_slew_margin
