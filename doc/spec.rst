@@ -509,6 +509,18 @@ buffers sat on scan inputs. The tree stage therefore reorders each chain by leaf
 the head and the tail of every chain stay as stitched, and the chain's flops are sorted by a
 depth-first walk of the tree and then by location within a leaf.
 
+The tree stage balances on wires estimated at placement, and routing then moves each register by
+a few picoseconds either way. With the same tree, the routed spread was 51.3 ps in run signoff-8
+and 54.4 ps in run signoff-10, set in both by a few leaves at each end. The routed repair
+therefore trims the early end on its extracted wires: each leaf whose earliest register lies
+more than 46 ps before the latest register gets a ``BUFx2`` ahead of its driver, at the driver's
+place, which delays its registers by 22 to 32 ps. A buffer is kept only where the leaf's
+registers then lie between that bound and 3 ps before the latest register, and where the paths
+that they launch keep the repair's 35 ps setup margin after the delay. The 46 ps leaves room
+under release 1.2's 51.4 ps for the routed repair's new routes, which moved register arrivals by
+up to 4.5 ps in run signoff-10. The core configuration copy keeps its clock, since the metal
+revision's hint gate starts there (section Metal revision).
+
 The insertion target follows from OCV. Each launch and capture path carries 5% on the part of
 the tree that it does not share with the other. Sign-off removes the pessimism on the shared
 part, so a pair of registers that part at the root loses a tenth of the insertion below the

@@ -428,3 +428,33 @@ resized 4 cells, 3 of them to a faster Vt, added 2 hold buffers and closed at +3
    Timing at route, slow corner: setup WNS 12.7 ps, hold WNS 5.7 ps
    Timing at fix, slow corner: setup WNS 34.4 ps, hold WNS 27.3 ps
    Timing at fix, fast corner: setup WNS 314.1 ps, hold WNS 9.9 ps
+
+Run fix-14: register skew trim on the routed wires
+--------------------------------------------------
+
+Run signoff-11 (commit 52d2d89) took route-11's routed block of run signoff-10, whose stages up
+to detailed routing had the same inputs, and ran the routed repair with the register skew trim
+(fix-14), then the final stage (final-11). On the extracted wires the trim read the registers at
+SS from 344.8 to 398.7 ps (53.8 ps). It put a ``BUFx2`` ahead of 30 leaves more than 46 ps
+before the latest register, 22.4 to 32.2 ps each, and left the core configuration copy's leaf
+``u_cfg_cross.u_copy_gate.u_icg_4`` (352.3 ps) as it was. Every buffered leaf then lay between
+372.4 and 383.2 ps. The repair resized 10 cells to a faster Vt and added 5 hold buffers.
+
+.. code-block:: text
+
+   Skew trim: 941 leaves, registers at SS from 344.8 to 398.7 ps, spread 53.8 ps
+   Skew trim: 30 of 30 early leaves delayed, aiming at a spread of 46.0 ps
+   Fix: 35 cells added, 10 resized, 85 nets to route again
+   Fix: 0 violations left by the detailed router, listed in build/dlt/reports/fix_drc.rpt
+   Timing at fix, slow corner: setup WNS 40.8 ps, hold WNS 18.7 ps
+   Timing at fix, fast corner: setup WNS 314.9 ps, hold WNS 3.4 ps
+   Clock clk at slow: 7829 registers, insertion mean 369.0 ps, min 348.2, max 398.5, skew 50.4 ps
+
+Routing every wire again moved the registers that the trim left alone by -5.4 to +5.8 ps
+(standard deviation 1.0 ps, the routed block against the repaired one), more than the 4.5 ps
+measured in run signoff-10. The earliest register after the repair,
+``g_bank[0].u_queue.g_entry[1].data[17]``, moved from 353.5 to 348.2 ps, so the spread is 50.4 ps
+rather than the 46.4 ps that the trim aimed at, 1.0 ps under release 1.2's 51.4 ps. The trim costs hold margin at FF: the worst hold path there is now a scan
+hop in bank 2's flush FIFO into a delayed leaf (``g_entry[3].data[36]`` to
+``g_entry[1].data[36]/SI``), +3.4 ps, which the repair had brought to its 10 ps margin on the
+extracted wires before the new routes.

@@ -830,3 +830,17 @@ Sign-off runs on the sources and the placed database:
      - ``make release THREADS=8``
      - SIGNOFF PASS for ``dlt`` (29 checks), ``dlt_eco`` (30) and ``dlt_metal`` (30) with
        ``--release``, 31 minutes. Record in runs/signoff.rst
+   * - fix-14, final-11
+     - 52d2d89
+     - ``make final THREADS=8`` from route-11's block (part of signoff-11)
+     - Register skew trim: a ``BUFx2`` ahead of 30 early leaves, spread at SS 53.8 to 46.4 ps in
+       the stage, 50.4 ps after routing again. 10 cells resized, 5 hold buffers, 0 router
+       violations, setup +40.8 ps at SS, hold +3.4 ps at FF. Record in runs/route.rst
+   * - signoff-11
+     - 52d2d89
+     - ``make final THREADS=8`` in a fresh clone with signoff-10's stages up to route-11, then
+       ``make signoff THREADS=8``
+     - SIGNOFF PASS for ``dlt`` (28 checks), ``dlt_eco`` (29, run eco-9: one session, 0 router violations) and
+       ``dlt_metal`` (29, run metal-5: 48 spare cells, setup +25.7 ps at SS). Setup +40.8 ps at SS, hold +3.39 ps at FF,
+       power 80.43 mW, clock network 5.40 mW, register skew 50.4 ps (own) and 43.8 ps
+       (sign-off). Record in runs/signoff.rst

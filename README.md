@@ -9,7 +9,7 @@ ring on its own 100 MHz clock, full scan and clock gating.
 
 ![Layout of the base revision](runs/layout.png)
 
-The picture shows the final block of run final-10 (run signoff-10, with spare cells) with the fill taken out (`make picture`): the
+The picture shows the final block of run final-11 (run signoff-11, with spare cells) with the fill taken out (`make picture`): the
 twelve macros in two bands with their channels, the keep-out (red) west of the middle, the cells
 (blue), events entering on the west edge, flush and hint ports on the east edge and the register
 ring on the south edge. The routed picture with fill is [runs/route.png](runs/route.png).
@@ -27,27 +27,29 @@ The causes are fixed in the flow (runs/cts.rst, runs/route.rst). Every stage rea
 constraints after its parasitics, so that it takes the port reference register as sign-off does,
 and `optimize_mirroring`, whose result followed the length of the build path, is no longer run.
 
-Run signoff-10 (the base's stages at commit 603eda1, the rest at 6776792) built the release 1.3
-base with spare cells, the I/O ECO revision and the metal revision `dlt_metal`. `make signoff`
-took 45 minutes and exited 0, open on register skew, and all three revisions pass sign-off:
+Run signoff-11 (commit 52d2d89) built the release 1.3 base again from run signoff-10's routed
+block (same inputs up to detailed routing) with a register skew trim in the routed repair, then
+ran `make signoff THREADS=8`. On the base:
 
-- `dlt`: SIGNOFF PASS, 28 checks. Setup +35.4 ps at SS, hold +26.0 ps at SS and +8.34 ps at FF.
-  The flow's final session names sign-off's reference registers in `func` and gives its worst
-  setup and hold to within 0.01 ps at SS and FF.
-- `dlt_eco`: SIGNOFF PASS, 29 checks. The ECO routes clean (run eco-8) since each
-  `detailed_route` runs in a session of its own. A second one in the same session had kept the
-  first's violations, which left 3 in runs signoff-7 and signoff-8.
-- `dlt_metal`: SIGNOFF PASS, 29 checks, with `[frozen]` keeping the base layers. 48 spare cells
-  wired on metal, setup +22.9 ps at SS, and both gate-level cross-checks fail as they must (run
-  metal-4).
+- `dlt`: SIGNOFF PASS, 28 checks. Setup +40.8 ps at SS, hold +18.7 ps at SS and +3.39 ps at FF.
+  Register skew 50.4 ps in `make register-skew` (54.4 ps in signoff-10, 51.4 ps in release 1.2)
+  and 43.8 ps in sign-off (48.5 ps). Power 80.43 mW at TT, clock network 5.40 mW.
+- `dlt_eco`: SIGNOFF PASS, 29 checks, made again by `make eco` on this base in one session with 0
+  router violations and 30 hint nets rerouted (run eco-9).
+- `dlt_metal`: SIGNOFF PASS, 29 checks, with `[frozen]` keeping the base layers. 48 spare cells,
+  89 nets with new connections and 106 with changed wires, setup +25.7 ps at SS (run metal-5).
+  Wires or vias changed on V5, M6, V6 and M7 as well as below. The gate-level cross-checks were
+  still running when these figures were taken.
 
-It is not released because register skew got worse: 54.4 ps in `make register-skew` against
-51.3 ps in run signoff-8, while this job must not worsen it. The tree is the same as in
-signoff-8, and the difference lies in the routed clock wires (runs/signoff.rst). Run signoff-9
-before it had also worsened clock network power (5.77 mW), from spare flops at the core's edges,
-which commit 603eda1 fixed (5.36 mW in signoff-10). `make release` on the blocks of signoff-10 (run
-release-5) passes the release bars for all three revisions, 29, 30 and 30 checks, which do not
-include the project's own targets.
+Register skew no longer exceeds release 1.2's figure, which was the reason why release 1.3 was
+held back. The routed repair now delays the leaves that arrive more than 46 ps before the
+latest register on the extracted wires (runs/route.rst, run fix-14). The hold margin at FF fell
+from +8.34 to +3.39 ps, on a scan hop into one of the delayed leaves. Release 1.3 is not yet
+made: `make release` has not run on the blocks of signoff-11.
+
+Run signoff-10 (the base's stages at commit 603eda1, the rest at 6776792), the run before, passed
+sign-off for all three revisions with register skew at 54.4 ps, and `make release` on its blocks
+(run release-5) passed the release bars for all three, 29, 30 and 30 checks.
 
 ## Releases
 
@@ -70,9 +72,9 @@ macro on 22 to 36% of the cycles.
 
 ## Release 1.3 targets so far
 
-The job of release 1.3 set these targets. The figures come from run signoff-10 (the base's stages
-at commit 603eda1, the rest at 6776792) unless the row says otherwise, with release 1.2's figure
-(signoff-6) in brackets. Runs are recorded in [runs/signoff.rst](runs/signoff.rst),
+The job of release 1.3 set these targets. The base's figures come from run signoff-11 (commit
+52d2d89), the others from run signoff-10 (the base's stages at commit 603eda1, the rest at
+6776792) unless the row says otherwise, with release 1.2's figure (signoff-6) in brackets. Runs are recorded in [runs/signoff.rst](runs/signoff.rst),
 [runs/route.rst](runs/route.rst), [runs/cts.rst](runs/cts.rst), [runs/eco.rst](runs/eco.rst) and
 [runs/metal.rst](runs/metal.rst).
 
@@ -80,17 +82,17 @@ at commit 603eda1, the rest at 6776792) unless the row says otherwise, with rele
 |---|---|---|---|
 | Flow's final timing against sign-off's, base, SS and FF | same port reference pin, worst setup and hold within 1 ps in sign-off's modes | `func`: same pins, equal to 0.01 ps at SS and FF. `shift`: the flow reads hold 20.31 ps at SS against sign-off's 25.97 | `func` yes, `shift` no |
 | Repeat of placement and tree stage at `THREADS=8` | the same database | the same MD5 with build paths of 26 and 62 characters (rep-8, rep-9) | yes |
-| Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +35.4 ps (+5.2 ps) | yes, aim no |
-| Hold WNS at SS and FF, every revision | at least 0 | base +26.0 and +8.34 ps, `dlt_eco` +26.0 and +8.34 ps, `dlt_metal` +25.6 and +8.56 ps (+17.9, +4.0) | yes |
-| Register skew at SS, own check | at most 51.4 ps (35 ps target stands) | 54.4 ps, 48.5 ps in sign-off (signoff-8: 51.3 ps, 45.9 ps) | no |
-| Hold buffers, all stages | at most 1,140, aim 1,069 | 1,004 (655, 346, 3) | yes |
-| Power at TT | at most 81.3 mW | 80.39 mW (80.5) | yes |
-| Clock network power at TT | at most 5.52 mW (4.19 mW row stands) | 5.36 mW (5.47; signoff-9: 5.77) | yes, 4.19 mW no |
-| Standard-cell area without spares | at most 6,470.28 um2 | 6,458.43 um2 (6,537.63 with the 79.20 um2 of spares) | yes |
+| Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +40.8 ps (+5.2 ps; signoff-10: +35.4 ps) | yes, aim no |
+| Hold WNS at SS and FF, every revision | at least 0 | base, `dlt_eco` and `dlt_metal` +18.7 and +3.39 ps (signoff-11); signoff-10: base +26.0 and +8.34 ps, `dlt_eco` +26.0 and +8.34 ps, `dlt_metal` +25.6 and +8.56 ps (+17.9, +4.0) | yes |
+| Register skew at SS, own check | at most 51.4 ps (35 ps target stands) | 50.4 ps, 43.8 ps in sign-off (signoff-10: 54.4 ps, 48.5 ps) | yes, 35 ps no |
+| Hold buffers, all stages | at most 1,140, aim 1,069 | 1,006 (655, 346, 5) | yes |
+| Power at TT | at most 81.3 mW | 80.43 mW (80.5) | yes |
+| Clock network power at TT | at most 5.52 mW (4.19 mW row stands) | 5.40 mW (5.47; signoff-10: 5.36) | yes, 4.19 mW no |
+| Standard-cell area without spares | at most 6,470.28 um2 | 6,460.76 um2 (6,539.96 with the 79.20 um2 of spares) | yes |
 | Spare cells | count, mix and spacing as derived, spread check passing | 854 cells (2.2%), 56 groups, 14 flops. Spread check passes on the placed block, the final base and `dlt_eco` | yes |
 | `dlt_metal` base layers, clock tree, ports, pins, outline | unchanged | frozen 5 of 5 items | yes |
 | `dlt_metal` function | patched bench passes on RTL and final netlist, cross-checks fail | 13 patched runs pass on the RTL and 12 in sign-off's gate simulation. The locked bench fails `hot_zero` on the final netlist and the patched bench fails `hints_off` on the base's | yes |
-| `dlt_metal` layers changed | recorded per layer (aim: nothing above M5) | V1 to M6 recorded, 9 nets on V5 and M6 | yes, aim no |
+| `dlt_metal` layers changed | recorded per layer (aim: nothing above M5) | recorded; changes on V5, M6, V6 and M7 as well as below (signoff-11, run metal-5; V5 and M6 in metal-4) | yes, aim no |
 | Throughput and eviction latency, base | unchanged | 1,774 and 2,000 per 1,000 cycles, 7 cycles | yes |
 | Every locked limit: `dlt`, `dlt_eco`, `dlt_metal` | SIGNOFF PASS | PASS, PASS, PASS | yes |
 
@@ -178,17 +180,22 @@ Closed:
   hint pin checks, and the metal revision's patch, cross-check and layer record checks.
 
 Open:
-- Release 1.3 is not released, although `make release` passes (run release-5). Register skew got worse than in run signoff-8 (54.4 against
-  51.3 ps in run signoff-10) with the same tree, from the routed clock wires, and this job must
-  not worsen it. The spare groups in empty spots are the likely cause, which was not shown.
+- Release 1.3 is not released: `make release` has not run on the blocks of run signoff-11, whose
+  register skew trim brought the own check to 50.4 ps. Why signoff-10's routed clock wires read
+  3 ps later than signoff-8's with the same tree was not shown; the trim works on whatever the
+  routes give.
+- The register skew trim costs hold margin at FF: +3.39 ps in run signoff-11 against +8.34 ps, on
+  a scan hop into a delayed leaf, because routing every wire again after the repair moved it by
+  6.6 ps. Routing the whole block again moved the registers that the trim left alone by -5.4 to
+  +5.8 ps in run signoff-11, more than the 4.5 ps that the trim's 46 ps aim allows for.
 - Register skew (signoff/pending): the 35 ps target is missed in every release. Balancing on the
-  global route's parasitics was not tried.
+  global route's parasitics was not tried, and the routed trim takes only the early end.
 - Clock network power (signoff/pending): release 1.0's 4.19 mW is missed. The tree above the
   leaves takes the clock on every cycle.
-- The metal revision changes wires on V5 and M6 as well as on V1 to M5 (run metal-4; up to M7
-  in run metal-3), because the router moves a few changed nets up. Holding the upper layers needs
+- The metal revision changes wires on V5 to M7 as well as on V1 to M5 (run metal-5; V5 and M6
+  in run metal-4), because the router moves a few changed nets up. Holding the upper layers needs
   the held nets made special in a scratch session from the DEF, which was not tried. Its setup
-  slack at SS, +22.9 ps, is below the base's 30 ps margin, although it passes sign-off.
+  slack at SS, +25.7 ps (run metal-5), is below the base's 30 ps margin, although it passes sign-off.
 - Both ECOs start a second session in most runs, because the detailed router finds a scan
   enable pin without an access point (DRT-1231) that the edit did not touch.
 - The flow's `shift` mode timing differs from sign-off's by a few ps (up to 6.6 ps in run
