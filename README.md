@@ -38,8 +38,11 @@ ran `make signoff THREADS=8`. On the base:
   router violations and 30 hint nets rerouted (run eco-9).
 - `dlt_metal`: SIGNOFF PASS, 29 checks, with `[frozen]` keeping the base layers. 48 spare cells,
   89 nets with new connections and 106 with changed wires, setup +25.7 ps at SS (run metal-5).
-  Wires or vias changed on V5, M6, V6 and M7 as well as below. The gate-level cross-checks were
-  still running when these figures were taken.
+  Wires or vias changed on V5, M6, V6 and M7 as well as below. Both gate-level cross-checks
+  fail as they must (`hot_zero` after 1,137 s, `hints_off` after 44 s).
+
+`make signoff` took 59 minutes with the final stage and exited 0, open on register skew against
+its 35 ps target (signoff/pending).
 
 Register skew no longer exceeds release 1.2's figure, which was the reason why release 1.3 was
 held back. The routed repair now delays the leaves that arrive more than 46 ps before the
