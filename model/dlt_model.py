@@ -127,6 +127,7 @@ class Bank:
         self.hint_fifo = deque()
         self.scan_pointer = 0
         self.scan_waiting = False
+        self.scan_spaced_at = 0
 
     def walk(self):
         self.table = [[Way() for _ in range(WAYS)] for _ in range(SETS)]
@@ -219,6 +220,7 @@ class Tracker:
         self.hint_pointer = 0
         self.priority = [0] * banks
         self.core_ready = True
+        self.cycle = 0
 
     # Resets
     def core_reset(self):
@@ -228,6 +230,7 @@ class Tracker:
             bank.hint_fifo.clear()
             bank.scan_pointer = 0
             bank.scan_waiting = False
+            bank.scan_spaced_at = self.cycle
         self.counters = dict.fromkeys(COUNTER_NAMES.values(), 0)
         self.flush_queue.clear()
         self.hint_queue.clear()
@@ -267,6 +270,10 @@ class Tracker:
     @property
     def scan_spacing(self):
         return self.scan_interval // len(self.banks)
+
+    @property
+    def scan_gap(self):
+        return 32 * len(self.banks)
 
     # Ops
     def event(self, addr, write):
@@ -315,15 +322,22 @@ class Tracker:
     def count(self, name, amount=1):
         self.counters[name] = (self.counters[name] + amount) & 0xFFFF_FFFF
 
-    # Scan requests merge with one that is still waiting.
+    # Time, in clk cycles, for the spacing of scan ops
+    def tick(self, cycles=1):
+        self.cycle += cycles
+
+    # Scan requests merge with one that is still waiting. A waiting request starts its scan op
+    # once the bank's flush record FIFO has room for four records and at least scan_gap cycles
+    # have passed since the bank's previous scan op.
     def scan_request(self, bank_index):
         self.banks[bank_index].scan_waiting = True
 
     def scan_waiting(self):
         results = []
         for bank in self.banks:
-            if bank.scan_waiting and bank.flush_room() >= WAYS:
+            if bank.scan_waiting and bank.flush_room() >= WAYS and self.cycle >= bank.scan_spaced_at:
                 bank.scan_waiting = False
+                bank.scan_spaced_at = self.cycle + self.scan_gap
                 results.append(self.scan(bank.index))
         return results
 

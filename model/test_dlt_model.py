@@ -156,6 +156,21 @@ class ScanTest(unittest.TestCase):
         self.assertEqual(self.tracker.read_register(dm.HINT_DROPS), 2)
         self.assertEqual(len(self.tracker.banks[0].hint_fifo), 4)
 
+    def test_scan_ops_of_a_bank_keep_their_gap(self):
+        # A request that arrives soon after a delayed scan op waits for the gap; another bank's
+        # request does not.
+        self.tracker.scan_request(1)
+        self.assertEqual(len(self.tracker.scan_waiting()), 1)
+        self.tracker.tick(4)
+        self.tracker.scan_request(1)
+        self.tracker.scan_request(2)
+        self.assertEqual([op.bank for op in self.tracker.scan_waiting()], [2])
+        self.tracker.tick(self.tracker.scan_gap - 5)
+        self.assertEqual(self.tracker.scan_waiting(), [])
+        self.tracker.tick(1)
+        self.assertEqual([op.bank for op in self.tracker.scan_waiting()], [1])
+        self.assertEqual(self.tracker.banks[1].scan_pointer, 2)
+
 
 class EastTest(unittest.TestCase):
     def test_round_robin_keeps_bank_order(self):

@@ -147,6 +147,31 @@ module dlt_bank
     end
   end
 
+  // Keep the scan ops of this bank at least SCAN_GAP cycles apart, whatever delayed a request:
+  // a wait for flush room, a request kept pending in the cycle of its op, or the rotation's
+  // restart. Each scan op fills at most the whole hint FIFO, which drains in far fewer cycles. The
+  // count is loaded when a scan op is picked; scan_spaced rises SCAN_GAP - 1 cycles later, in the
+  // odd cycle whose choice can pick the next scan op SCAN_GAP cycles after the last. A request
+  // that waits for the count does not hold back event or decay ops.
+  localparam int SCAN_GAP = 32 * NUM_BANKS;
+  localparam int GAP_W = $clog2(SCAN_GAP);
+
+  logic [GAP_W-1:0] scan_gap;
+  logic             scan_spaced;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_gap <= '0;
+      scan_spaced <= 1'b1;
+    end else if (pick_scan) begin
+      scan_gap <= GAP_W'(SCAN_GAP - 3);
+      scan_spaced <= 1'b0;
+    end else if (~scan_spaced) begin
+      scan_gap <= scan_gap - 1'b1;
+      scan_spaced <= (scan_gap == '0);
+    end
+  end
+
   // Choose each slot's op in the odd cycle before it, so that the FIFO level and the late pop
   // from the east strip stay off the paths into the macros. Nothing issues or is pushed at the
   // odd edge, so only a pop can change the state there, and the pop only selects the choice.
@@ -161,7 +186,7 @@ module dlt_bank
   logic [1:0] go_event;
 
   assign slot_next = phase & (walk_done | &walk_set);
-  assign scan_waiting = scan_pending | scan_req;
+  assign scan_waiting = (scan_pending | scan_req) & scan_spaced;
   assign decay_waiting = decay_active | decay_start;
 
   // Reserve the records of the op in flight, index 1 after a pop. An event in flight left room

@@ -1870,6 +1870,35 @@ module dlt_tb;
       fail($sformatf("HINT_DROPS reads %0d with hint_ready at 1", drops));
     end
 
+    // Holding the flush port leaves records in the bank flush FIFOs, so scan ops wait for room.
+    // Every scan op makes four hint records, and none may be dropped after the release either.
+    note("hint drops: scan ops delayed by a held flush port, hint_ready at 1");
+    set_thresholds(63, 1);
+    for (int s = 64; s < 256; s++) begin
+      for (int b = 0; b < banks; b++) begin
+        for (int k = 2; k <= 4; k++) begin
+          send((s + k) & 1, make_page(b, s, k), range(64), 1'b0);
+        end
+      end
+    end
+    for (int s = 0; s < 256; s++) begin
+      for (int b = 0; b < banks; b++) begin
+        send((s + b) & 1, make_page(b, s, 1), range(64), 1'b1);
+      end
+    end
+    wait_idle(50);
+    for (int t = 0; t < 12; t++) begin
+      flush_ready_pct = 0;
+      wait_cycles(4 * min_scan_interval() + range(min_scan_interval()));
+      flush_ready_pct = 100;
+      wait_cycles(3 * min_scan_interval());
+    end
+    wait_cycles(200);
+    reg_read(REG_HINT_DROPS, drops);
+    if (drops != 0) begin
+      fail($sformatf("HINT_DROPS reads %0d with hint_ready at 1 after scan ops waited for the flush port", drops));
+    end
+
     note("hint drops: hint_ready low for 6000 cycles, writes go on");
     hint_ready_pct = 0;
     flushes_before = flushes_taken;

@@ -178,7 +178,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
      finish_run();
    endtask
  
-@@ -2278,12 +2404,13 @@
+@@ -2307,12 +2433,13 @@
        "directed":     test_directed();
        "ring":         test_ring();
        "core_reset":   test_core_reset();

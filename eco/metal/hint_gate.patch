@@ -3,7 +3,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
 
 --- a/rtl/dlt_bank.sv
 +++ b/rtl/dlt_bank.sv
-@@ -536,6 +536,7 @@
+@@ -561,6 +561,7 @@
    logic [WAYS-1:0]         flush_push;
    logic [WAYS*FLUSH_W-1:0] flush_slots;
    logic [WAYS-1:0]         hint_push;
@@ -11,7 +11,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
  
    for (genvar w = 0; w < WAYS; w++) begin : g_way_page
      dlt_bank_page #(
-@@ -551,7 +552,16 @@
+@@ -576,7 +577,16 @@
    end
  
    assign flush_push = evict | snapshot;

@@ -13,7 +13,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
  
  @dataclass
  class Way:
-@@ -173,7 +176,7 @@
+@@ -174,7 +177,7 @@
          return result
  
      # Scan op
@@ -22,7 +22,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
          result = OpResult("scan", self.index, set_index)
          for number, way in enumerate(self.table[set_index]):
              if not way.valid:
-@@ -181,7 +184,7 @@
+@@ -182,7 +185,7 @@
              if way.mask and way.write_count <= cold:
                  result.flushes.append(FlushRecord(self.index, self.page_of(set_index, number), way.mask))
                  way.mask = 0
@@ -31,7 +31,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
                  result.hints.append(HintRecord(self.index, self.page_of(set_index, number)))
          return result
  
-@@ -193,6 +196,14 @@
+@@ -194,6 +197,14 @@
          return OpResult("decay", self.index, set_index)
  
  
@@ -46,7 +46,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
  def choose_victim(ways):
      for number, way in enumerate(ways):
          if not way.valid:
-@@ -207,7 +218,10 @@
+@@ -208,7 +219,10 @@
  class Tracker:
      """Transaction-level model of one dlt instance."""
  
@@ -58,7 +58,7 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
          self.address_map = AddressMap(banks)
          self.banks = [Bank(b, self.address_map) for b in range(banks)]
          self.ring = dict(CONFIG_RESET)
-@@ -289,7 +303,7 @@
+@@ -296,7 +310,7 @@
          if set_index is None:
              set_index = bank.scan_pointer
              bank.scan_pointer = (bank.scan_pointer + 1) % SETS
@@ -69,8 +69,8 @@ Written by diff -u against the base sources, applied with patch -p1 by make meta
  
 --- a/model/test_dlt_model.py
 +++ b/model/test_dlt_model.py
-@@ -157,6 +157,97 @@
-         self.assertEqual(len(self.tracker.banks[0].hint_fifo), 4)
+@@ -172,6 +172,97 @@
+         self.assertEqual(self.tracker.banks[1].scan_pointer, 2)
  
  
 +class MetalRevisionTest(unittest.TestCase):
