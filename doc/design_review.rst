@@ -58,12 +58,15 @@ Review findings
        With fixed priority the same banks lost on each pass.
      - High
      - Scan ops rotate over the banks a quarter interval apart, the interval is at least
-       32 cycles a bank, and each bank has a four-entry hint FIFO. A hint is dropped only
-       when its FIFO is full.
+       32 cycles a bank, and each bank has a four-entry hint FIFO. A bank starts its scan ops
+       at least 32 cycles times the bank count apart, however its requests were delayed. A
+       hint is dropped only when its FIFO is full.
      - Run ``hint_drops``, case "read-hot pages in every set, four ways in sets 0 to 63" with
-       ``hint_ready`` at 1, and case "hint_ready low for 6000 cycles, writes go on".
-     - Passes. Every resident page is hinted with no drop. With ``hint_ready`` low the run
-       counts 623 drops while 236 flush commands leave.
+       ``hint_ready`` at 1, case "scan ops delayed by a held flush port, hint_ready at 1", and
+       case "hint_ready low for 6000 cycles, writes go on".
+     - Passes. Every resident page is hinted with no drop, and ``HINT_DROPS`` stays 0 after
+       twelve holds of the flush port. With ``hint_ready`` low the run counts 474 drops while
+       883 flush commands leave.
    * - R4
      - Pages allocated on reads all had write counter 0, and ties went to way 0. Two pages
        read in turn in a full set evicted each other from way 0 for ever and were never

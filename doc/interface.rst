@@ -112,7 +112,10 @@ The node answers frames whose ``addr[15:8]`` equals the parameter ``RING_NODE`` 
 
 An unmapped address reads as 0 and ignores writes. Bits that a register does not define read as 0.
 While the ring is in reset, ``ring_out_valid`` is 0 and frames that arrive are dropped, so a write
-during a ring reset is lost.
+during a ring reset is lost. ``ring_out_write``, ``ring_out_addr`` and ``ring_out_data`` are then
+undefined. The ring's reset synchronizer keeps the ring in reset for the first two ``ring_clk``
+edges after ``ring_rst_n`` rises, so frames at those edges are dropped as well, and the first frame
+taken is the one at the third edge.
 
 Registers
 ~~~~~~~~~
@@ -166,7 +169,15 @@ ring's values within two transfers, which is within 20 ``ring_clk`` cycles.
 
 The core asks for a transfer whenever it leaves reset, however short the reset was, and its event
 ports stay closed until that transfer has arrived. After a ring reset alone, the ring sends its
-reset values to the core, which then stops the sweep and scans (``enable`` is 0).
+reset values to the core, which then stops the sweep and scans (``enable`` is 0). The transfer that
+the core asks for after a core reset, and the reset values that the ring sends after a ring reset,
+land within 20 ``ring_clk`` cycles after both resets have ended. The event ports therefore open
+within that time or at the end of the reset walk, whichever is later, and after a ring reset alone
+the sweep and scans stop within that time.
+
+A core reset clears the core's copy, so a transferred ``enable`` of 1 counts as a rise: the first
+decay pass starts a whole interval after the transfer lands, and the first scan request goes to
+bank 0 one step after it.
 
 Tracking
 --------
@@ -193,7 +204,9 @@ Decay op
 
 Every counter of every way in the set is halved (shifted right by one). Masks do not change.
 While ``enable`` is 1, a pass over all 256 sets starts in every bank each ``DECAY_INTERVAL``
-cycles, the first one a whole interval after ``enable`` rises. A start that finds a bank's
+cycles, the first one a whole interval after ``enable`` rises. A new ``DECAY_INTERVAL`` applies to
+the interval in progress: a pass starts at once if the new interval has already elapsed, and a
+longer one lengthens the current interval. A start that finds a bank's
 previous pass still running, including one in the cycle of the pass's last op, is skipped in that
 bank. A pass that is running when ``enable`` falls is completed.
 
@@ -208,13 +221,21 @@ For each way, in way order:
   page is made.
 
 While ``enable`` is 1, the scan sequencer sends a scan request to bank 0, 1, 2, 3 (0, 1, 2 with
-three banks) in rotation, one every ``SCAN_INTERVAL`` divided by the bank count cycles. Each bank
-scans its sets in order 0 to 255 and wraps. A request that finds the bank's previous request still
-waiting is merged with it, except in the cycle in which that request starts its op, when it stays
-pending. The first request goes to bank 0 one step after ``enable`` rises, and the rotation starts
-again at bank 0 each time ``enable`` rises. A request already made when ``enable`` falls is still
-carried out. A shorter ``SCAN_INTERVAL`` takes effect at once, and a longer one after the request
-already due.
+three banks) in rotation, one every ``SCAN_INTERVAL`` divided by the bank count cycles. When the
+bank count does not divide ``SCAN_INTERVAL``, the spacing alternates between the two nearest whole
+numbers, so that each bank gets one request per ``SCAN_INTERVAL`` on average (341 and 342 cycles
+for 1,024 with three banks). The first request goes to bank 0 one step after ``enable`` rises, and
+the rotation starts again at bank 0 each time ``enable`` rises. A request already made when
+``enable`` falls is still carried out. A shorter ``SCAN_INTERVAL`` takes effect at once, and a
+longer one after the request already due.
+
+Each bank scans its sets in order 0 to 255 and wraps. A bank keeps its set pointer while
+``enable`` is 0, and only a core reset returns it to set 0: the restart of the rotation does not
+move it. A bank starts a scan op at least 32 cycles times the bank count (128 with four banks, 96
+with three) after its previous one, however its requests were delayed, and a request that comes
+sooner waits. A request that finds the bank's previous request still waiting is merged with it,
+except in the cycle in which that request starts its op, when it stays pending and starts its own
+op no sooner than that spacing.
 
 Reset walk
 ~~~~~~~~~~
@@ -231,7 +252,7 @@ then decay ops and event ops alternately when both are waiting. An op that may m
 them after the ops already in flight, so a flush record is never dropped.
 
 A scan op that waits for flush room holds back event ops, so that events cannot starve it, while
-decay ops go on. When decay and event ops both wait, the kind that did not go last goes next, and
+decay ops go on. A request that waits only for the spacing of `Scan op`_ holds back no op. When decay and event ops both wait, the kind that did not go last goes next, and
 the first such choice after a core reset goes to the event. A scan op needs four free records, so
 it starts only when the bank's flush record FIFO is empty with nothing in flight.
 
@@ -259,9 +280,11 @@ four-entry hint queue. The head entry of each queue is the output port's registe
 * Flush records are never dropped. When the flush port is held off, the bank FIFOs fill, the banks
   stop starting event and scan ops, the bank queues fill and the event ports close.
 * A hint record that finds its bank's hint FIFO full, after a pop at the same edge, is dropped
-  and counted in ``HINT_DROPS``.
-  With ``hint_ready`` at 1 no hint is dropped, because scan ops of one bank are at least
-  32 cycles times the bank count apart. The event ports never wait for hints.
+  and counted in ``HINT_DROPS``. The records of one scan op enter in way order, so when fewer
+  entries are free than records, the lowest ways are kept and the rest are dropped.
+  With ``hint_ready`` at 1 no hint is dropped, because a bank starts its scan ops at least
+  32 cycles times the bank count apart (see `Scan op`_), and its hint FIFO empties sooner. The
+  event ports never wait for hints.
 
 Commands from one bank leave in the order of its ops, and the records of one scan op in way order.
 The order between banks is free.

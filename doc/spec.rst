@@ -149,6 +149,18 @@ later in the pipeline. A waiting scan op holds back event ops, which keeps it fr
 while decay ops make no records and go on. Hint records never wait. One that finds its bank's hint
 FIFO full is dropped and counted.
 
+A bank starts its scan ops at least 32 cycles times the bank count apart. A count is loaded when
+a scan op is picked, and no scan op is picked until it has run out, however the requests were
+delayed: by a wait for flush room, by a request kept pending in the cycle of its op, or by the
+rotation's restart when ``enable`` rises. A request that waits for the count holds back no event or
+decay op. Each scan op makes at most four hint records, which fill the bank's hint FIFO at most.
+With ``hint_ready`` at 1 the hint queue drains one record per cycle, so the east strip moves one
+hint record per cycle while any waits, and its round-robin serves a bank with a record waiting at
+least once every bank-count cycles. A bank's four records therefore leave within about 4 x bank
+count cycles, an eighth of the spacing, before its next scan op. The testbench run
+``hint_drops`` holds the flush port off so that scan ops wait for flush room, and checks that
+``HINT_DROPS`` stays 0.
+
 Write hits and scan snapshots are both ops of this pipeline, which orders them. A write
 ordered before a snapshot is in its mask and is cleared with it, and a write ordered after it sets
 the bit again.
@@ -180,11 +192,15 @@ decay pass needs 256 slots per ``DECAY_INTERVAL`` (at least 4,096 cycles) and a 
 op per ``SCAN_INTERVAL`` (at least 128 cycles with four banks). Decay and event ops alternate when
 both wait, so events keep at least half of the slots that scans leave. With both intervals at
 their minimum the sweep and scans take 256 + 32 of a bank's 2,048 slots in 4,096 cycles at most,
-which leaves 1.72 events per cycle over four banks. With the reset values the
-sweep and scans take about 1% of the slots.
+which leaves 1.72 events per cycle over four banks. With three banks each bank receives a third of
+an event per cycle, and the sweep and the scans at their minimum intervals (a scan op every 96
+cycles) leave 1.28 events per cycle. With the reset values the sweep and scans take about 1% of the
+slots.
 
-The peak of two events per cycle is the sum of the four bank rates. It holds as long as the two
-ports' events of each cycle go to different banks with queue room. The skid buffers (two entries a
+The peak of two events per cycle is the sum of the four bank rates. Three banks add up to 1.5
+events per cycle, so with three banks the peak of two per cycle holds only in the best 16-cycle
+window from idle outside a decay pass; inside a pass a 16-cycle window takes about 25 events. The
+peak holds as long as the two ports' events of each cycle go to different banks with queue room. The skid buffers (two entries a
 port) and the bank queues (four entries a bank) absorb the slots that decay and scans take during
 a 16-cycle window. Both ports can therefore accept on each cycle of that window.
 
