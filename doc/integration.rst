@@ -44,8 +44,8 @@ In the ``shift`` mode both clocks run at 100 MHz from the tester's shift clock.
 The block's clock trees start at its clock pins, and the chip's tree must allow for their
 insertion delay when it balances the block against its neighbours. The table gives the mean
 arrival at the block's registers from the clock pin in the ``func`` mode, as sign-off measured it
-on the final block of run signoff-10. The I/O ECO and the metal revision keep the same trees, and
-the registers of ``clk`` spread over 48.5 ps at SS. The Liberty views carry the same latency in their arcs, so a top
+on the final block of run signoff-12. The I/O ECO and the metal revision keep the same trees, and
+the registers of ``clk`` spread over 43.0 ps at SS. The Liberty views carry the same latency in their arcs, so a top
 that times with them needs no extra figure.
 
 .. list-table::
@@ -57,13 +57,13 @@ that times with them needs no extra figure.
      - TT
      - FF
    * - ``clk``
-     - 342.6 ps
-     - 264.7 ps
-     - 220.7 ps
+     - 348.5 ps
+     - 269.9 ps
+     - 225.5 ps
    * - ``ring_clk``
-     - 180.2 ps
-     - 130.5 ps
-     - 103.1 ps
+     - 180.8 ps
+     - 131.1 ps
+     - 103.9 ps
 
 Resets
 ------

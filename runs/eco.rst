@@ -238,3 +238,14 @@ to ``eco_reroute_nets.txt``, and the second session routed the 30 hint nets and 
 violations. Setup WNS at SS +35.4 ps and hold WNS at FF +8.3 ps in the flow, +35.4 ps and
 +8.34 ps in sign-off, which passed with 29 checks. ``make eco-checks`` and the spare spread check
 on the ECO's final block passed.
+
+Run eco-10
+----------
+
+``make eco THREADS=8`` as part of run signoff-12, on the base of commit b247fe1. One session
+routed the 30 hint nets with 0 violations. No event input or flush output endpoint was under
+10 ps of slack, so no cell was added, moved or resized. The hint pins lie on M5 on the north
+edge, x 230.700 to 240.300 um, over the hint registers of this base (doc/pin_map.rst). Setup WNS
+at SS +44.0 ps and hold WNS at FF +10.4 ps in the flow, +44.04 ps and +10.39 ps in sign-off,
+which passed with 29 checks, frozen 5 of 5 items with 0 changes. ``make eco-checks`` and the
+spare spread check on the ECO's final block passed.

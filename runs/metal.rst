@@ -242,8 +242,6 @@ all passed. At RTL, ``make metal-src metal-sim metal-cross`` passed in 79 s: 31 
 tests, 13 bench runs, both cross-checks and the copy without the gate. The machine was shared
 with other runs throughout, so the times are upper figures.
 
-.. image:: metal_layout.png
-
 Not run: ``make metal-views``, the lock check, ``signoff --record``, and a second build with
 ``THREADS=8``, so the independence of the result from the thread count rests on run metal-1.
 The ECO and the layer record were run as the recipes of eco/metal_layout.mk run them, but not
@@ -328,5 +326,35 @@ violations. 48 spare cells, 89 nets with new connections and 92 with changed wir
 only moved by the router. Sign-off passed with 29 checks: setup +22.9 ps at SS, hold +25.6 ps at
 SS and +8.56 ps at FF. The locked bench failed ``hot_zero`` on the revision's netlist after
 786 s and the patched bench failed ``hints_off`` on the base's after 35 s, each on its own
-message. Wires changed on V1 to M6, on nine nets above M5 (V5 and M6). runs/metal_layout.png is
-drawn from this run.
+message. Wires changed on V1 to M6, on nine nets above M5 (V5 and M6).
+
+Run metal-6
+-----------
+
+``make metal-signoff metal-views THREADS=8`` as part of run signoff-12, on the base of commit
+b247fe1, with the patches made again against that commit's RTL, bench and Python model. One ECO
+session: 741 free spare gates and 13 free spare flops, 44 spare cells used, 82 nets to route
+again, 0 router violations. Sign-off passed with 29 checks, frozen 5 of 5 items: setup +36.1 ps at
+SS, hold +9.95 ps at SS and +6.90 ps at FF. Through the new gates the worst slacks are +36.1 ps
+setup and +150.8 ps hold at SS. The locked bench failed ``hot_zero`` on the revision's netlist
+after 1,028 s and the patched bench failed ``hints_off`` on the base's after 40 s, each on its
+own message. The picture below (runs/metal_layout.png, ``make metal-picture``) is drawn from
+this run: the spare cells used and the wires of the nets with new connections.
+
+.. image:: metal_layout.png
+
+.. code-block:: text
+
+   layer   removed    added  um removed  um added  nets
+   V1          290      334        0.00      0.00    82
+   M2          548      716      172.60    274.27    82
+   V2          523      877        0.00      0.00    82
+   M3          374      730      262.67    469.16    82
+   V3           63      365        0.00      0.00    59
+   M4           38      255       84.89    415.60    59
+   V4           10       85        0.00      0.00    23
+   M5            6       71       34.75    240.53    23
+   V5            0       42        0.00      0.00     7
+   M6            0       24        0.00    165.60     7
+   V6            0        6        0.00      0.00     1
+   M7            0        3        0.00      4.03     1

@@ -458,3 +458,27 @@ rather than the 46.4 ps that the trim aimed at, 1.0 ps under release 1.2's 51.4 
 hop in bank 2's flush FIFO into a delayed leaf (``g_entry[3].data[36]`` to
 ``g_entry[1].data[36]/SI``), +3.4 ps, which the repair had brought to its 10 ps margin on the
 extracted wires before the new routes.
+
+Run fix-15: routed repair of run signoff-12
+-------------------------------------------
+
+The routed repair and trim of commit b247fe1 on route-12, the first routed block with the scan op
+spacing, as part of run signoff-12. On the extracted wires the registers lay from 346.7 to
+396.0 ps at SS (49.3 ps), so only four leaves were early enough to trim:
+
+.. code-block:: text
+
+   Skew trim: g_bank[1].u_queue.g_entry[2].u_gate.u_icg_3 delayed by 29.5 ps, its registers now at 379.1 to 379.1 ps, launch slack 758.5 ps
+   Skew trim: g_bank[1].u_queue.g_entry[3].u_gate.u_icg_3 delayed by 29.5 ps, its registers now at 379.2 to 379.2 ps, launch slack 776.1 ps
+   Skew trim: g_bank[2].u_bank.u_wd_gate.u_icg delayed by 29.3 ps, its registers now at 376.0 to 376.1 ps, launch slack 388.8 ps
+   Skew trim: g_bank[2].u_queue.g_entry[1].u_gate.u_icg delayed by 29.3 ps, its registers now at 378.7 to 378.7 ps, launch slack 764.3 ps
+   Skew trim: 4 of 4 early leaves delayed, aiming at a spread of 46.0 ps
+   Fix: 10 cells added, 30 resized, 97 nets to route again
+   Fix: 0 violations left by the detailed router, listed in build/dlt/reports/fix_drc.rpt
+   Timing at fix, slow corner: setup WNS 44.0 ps, hold WNS 10.4 ps
+   Timing at fix, fast corner: setup WNS 320.3 ps, hold WNS 10.4 ps
+
+The final block reads 353.0 to 399.6 ps (46.6 ps) in ``make register-skew``. The repair took
+setup from +21.9 ps after detailed routing to +44.0 ps and added 6 hold buffers. The worst hold
+path at FF is a scan hop between two entries of bank 2's event queue, +10.39 ps in sign-off.
+How far the second routing moved the untrimmed registers was not measured in this run.

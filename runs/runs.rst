@@ -844,3 +844,42 @@ Sign-off runs on the sources and the placed database:
        ``dlt_metal`` (29, run metal-5: 48 spare cells, setup +25.7 ps at SS). Setup +40.8 ps at SS, hold +3.39 ps at FF,
        power 80.43 mW, clock network 5.40 mW, register skew 50.4 ps (own) and 43.8 ps
        (sign-off). Record in runs/signoff.rst
+   * - bench-2
+     - RTL of 5e07f32 with the locked bench of b247fe1
+     - ``make sim-one RUN=hint_drops``
+     - Failed as reported: ``HINT_DROPS reads 10 with hint_ready at 1 after scan ops waited for
+       the flush port``
+   * - bench-3
+     - b247fe1
+     - ``make sim`` (twelve runs, four banks)
+     - 12 of 12 pass. Sustained 1,774 and peak 2,000 events per 1,000 cycles, eviction latency
+       7 cycles. In ``hint_drops`` 474 drops and 883 flush commands while ``hint_ready`` is low
+   * - bench-4
+     - b247fe1, with ``NUM_BANKS`` set to 3 in a copy of rtl/dlt.sv outside the repository
+     - The twelve runs built by hand with the flags of tb/tb.mk
+     - 12 of 12 pass. Sustained 1,330 and peak 2,000 events per 1,000 cycles, eviction latency
+       7 cycles
+   * - function-1
+     - b247fe1
+     - ``make function`` (lock, design, bench, mutants, coverage)
+     - SIGNOFF PARTIAL, 5 of 5 groups passed. Mutants 30 of 30 in the draw over all modules, 19 of
+       20 in the control draw: survivor 100 inverts bit 6 of the reset value of bank 0's
+       ``scan_gap``, which no run can see (README, Open)
+   * - signoff-12
+     - b247fe1
+     - ``make signoff THREADS=8`` in a fresh clone with an empty build folder and an empty HOME
+       (synth-10, place-13, cts-30, groute-14, route-12, fix-15, final-12, eco-10, metal-6)
+     - Exit 0 in 119 minutes, open: register-skew. SIGNOFF PASS for ``dlt`` (28 checks),
+       ``dlt_eco`` (29) and ``dlt_metal`` (29). Setup +44.0 ps at SS, hold +10.45 ps at SS and
+       +10.39 ps at FF, 767 hold buffers, power 80.26 mW, clock network 5.24 mW, register skew
+       46.6 ps (own) and 43.0 ps (sign-off). Record in runs/signoff.rst
+   * - eco-10
+     - b247fe1
+     - ``make eco THREADS=8`` (part of signoff-12)
+     - One session, 0 router violations, 0 cells added, moved or resized, 30 hint nets rerouted.
+       Record in runs/eco.rst
+   * - metal-6
+     - b247fe1
+     - ``make metal-signoff metal-views THREADS=8`` (part of signoff-12)
+     - One session, 44 spare cells, 0 router violations, setup +36.1 ps at SS, SIGNOFF PASS, both
+       cross-checks fail as they must. Record in runs/metal.rst

@@ -9,50 +9,42 @@ ring on its own 100 MHz clock, full scan and clock gating.
 
 ![Layout of the base revision](runs/layout.png)
 
-The picture shows the final block of run final-11 (run signoff-11, with spare cells) with the fill taken out (`make picture`): the
+The picture shows the final block of run final-12 (run signoff-12, with spare cells) with the fill taken out (`make picture`): the
 twelve macros in two bands with their channels, the keep-out (red) west of the middle, the cells
 (blue), events entering on the west edge, flush and hint ports on the east edge and the register
 ring on the south edge. The routed picture with fill is [runs/route.png](runs/route.png).
 
 ## Status
 
-**Release 1.3 is not released.** Release 1.2's sign-off did not reproduce: `make signoff
-THREADS=8` from a fresh clone of commit 18650d2, with an empty build folder and an empty HOME,
-exited 2 after 148 minutes, with `dlt` and `dlt_eco` both failing hold at SS by -3.94 ps on one
-endpoint (`scan_in[10]` to `g_bank[0].u_bank.issue_tag[5]$_DFF_P_/SI`), the flow's own timing
-reading +9.8 ps there, and figures that differed from release 1.2's (setup +14.4 ps against
-+5.2). The release 1.2 commit is still the last release in the table below.
+**The current design is signed off; release 1.3 is not released.** The last release is 1.2 in the
+table below.
 
-The causes are fixed in the flow (runs/cts.rst, runs/route.rst). Every stage reads the
-constraints after its parasitics, so that it takes the port reference register as sign-off does,
-and `optimize_mirroring`, whose result followed the length of the build path, is no longer run.
+Commit b247fe1 mends a design fault: with `hint_ready` held at 1, hint records were dropped when
+two scan ops of one bank started a few cycles apart after a wait for flush room (or after a
+request kept pending in the cycle of its op, or the rotation's restart). Each bank now starts its
+scan ops at least 32 cycles times the bank count apart (*Deneb-DLT interface*, section Scan op).
+The locked testbench's run `hint_drops` holds this case. It failed on the RTL before the change
+(`HINT_DROPS` 10) and passes after it, with the other eleven runs, in the four-bank build
+(sign-off's bench) and in a three-bank build run by hand.
 
-Run signoff-11 (commit 52d2d89) built the release 1.3 base again from run signoff-10's routed
-block (same inputs up to detailed routing) with a register skew trim in the routed repair, then
-ran `make signoff THREADS=8`. On the base:
+Run signoff-12 built everything again from that commit: `make signoff THREADS=8` in a fresh clone
+with an empty build folder and an empty HOME, only `PATH`, `FLOW_HOME` and `PYTHON_EXE` set. It
+took 119 minutes and exited 0, open on register skew against its 35 ps target (signoff/pending).
 
-- `dlt`: SIGNOFF PASS, 28 checks. Setup +40.8 ps at SS, hold +18.7 ps at SS and +3.39 ps at FF.
-  Register skew 50.4 ps in `make register-skew` (54.4 ps in signoff-10, 51.4 ps in release 1.2)
-  and 43.8 ps in sign-off (48.5 ps). Power 80.43 mW at TT, clock network 5.40 mW.
-- `dlt_eco`: SIGNOFF PASS, 29 checks, made again by `make eco` on this base in one session with 0
-  router violations and 30 hint nets rerouted (run eco-9).
-- `dlt_metal`: SIGNOFF PASS, 29 checks, with `[frozen]` keeping the base layers. 48 spare cells,
-  89 nets with new connections and 106 with changed wires, setup +25.7 ps at SS (run metal-5).
-  Wires or vias changed on V5, M6, V6 and M7 as well as below. Both gate-level cross-checks
-  fail as they must (`hot_zero` after 1,137 s, `hints_off` after 44 s).
+- `dlt`: SIGNOFF PASS, 28 checks. Setup +44.0 ps at SS, hold +10.45 ps at SS and +10.39 ps at
+  FF. Register skew 46.6 ps in `make register-skew`, 43.0 ps in sign-off. Power 80.26 mW at TT,
+  clock network 5.24 mW. Sustained and peak throughput 1,774 and 2,000 events per 1,000 cycles,
+  eviction latency 7 cycles.
+- `dlt_eco`: SIGNOFF PASS, 29 checks, made by `make eco` on this base in one session with 0
+  router violations, 0 cells added, moved or resized and 30 hint nets rerouted (run eco-10).
+- `dlt_metal`: SIGNOFF PASS, 29 checks, with `[frozen]` keeping the base layers. 44 spare cells,
+  82 nets with new connections, setup +36.1 ps at SS (run metal-6). Wires or vias changed on V5,
+  M6, V6 and M7 (7 nets above M5) as well as below. Both gate-level cross-checks fail as they
+  must (`hot_zero` after 1,028 s, `hints_off` after 40 s).
 
-`make signoff` took 59 minutes with the final stage and exited 0, open on register skew against
-its 35 ps target (signoff/pending).
-
-Register skew no longer exceeds release 1.2's figure, which was the reason why release 1.3 was
-held back. The routed repair now delays the leaves that arrive more than 46 ps before the
-latest register on the extracted wires (runs/route.rst, run fix-14). The hold margin at FF fell
-from +8.34 to +3.39 ps, on a scan hop into one of the delayed leaves. Release 1.3 is not yet
-made: `make release` has not run on the blocks of signoff-11.
-
-Run signoff-10 (the base's stages at commit 603eda1, the rest at 6776792), the run before, passed
-sign-off for all three revisions with register skew at 54.4 ps, and `make release` on its blocks
-(run release-5) passed the release bars for all three, 29, 30 and 30 checks.
+The own checks on the base pass (scan shift, four-state, SLVT share 3.0%, spare spread, shift
+timing at SS and FF, ECO budget), each failing on its broken input, except register skew, which
+is listed in signoff/pending. `make release` was not run on these blocks.
 
 ## Releases
 
@@ -73,30 +65,33 @@ clock is gated by its chip enable (commit 649b6e0). Run signoff-5's power table 
 Liberty clock energy on the twelve macro clock pins at every edge, while the workload enables a
 macro on 22 to 36% of the cycles.
 
-## Release 1.3 targets so far
+## Release 1.3 targets against the current design
 
-The job of release 1.3 set these targets. The base's figures come from run signoff-11 (commit
-52d2d89), the others from run signoff-10 (the base's stages at commit 603eda1, the rest at
-6776792) unless the row says otherwise, with release 1.2's figure (signoff-6) in brackets. Runs are recorded in [runs/signoff.rst](runs/signoff.rst),
-[runs/route.rst](runs/route.rst), [runs/cts.rst](runs/cts.rst), [runs/eco.rst](runs/eco.rst) and
-[runs/metal.rst](runs/metal.rst).
+The job of release 1.3 set these targets; the release itself is deferred. The figures come from
+run signoff-12 (commit b247fe1, one `make signoff` from an empty build folder, with the I/O ECO
+as run eco-10 and the metal revision as run metal-6) unless the row says otherwise, with run
+signoff-11's figure (commit 52d2d89, before the scan op spacing) in brackets. Runs are recorded in
+[runs/signoff.rst](runs/signoff.rst), [runs/route.rst](runs/route.rst),
+[runs/cts.rst](runs/cts.rst), [runs/eco.rst](runs/eco.rst) and [runs/metal.rst](runs/metal.rst).
 
 | Figure | Required | Result | Met |
 |---|---|---|---|
-| Flow's final timing against sign-off's, base, SS and FF | same port reference pin, worst setup and hold within 1 ps in sign-off's modes | `func`: same pins, equal to 0.01 ps at SS and FF. `shift`: the flow reads hold 20.31 ps at SS against sign-off's 25.97 | `func` yes, `shift` no |
-| Repeat of placement and tree stage at `THREADS=8` | the same database | the same MD5 with build paths of 26 and 62 characters (rep-8, rep-9) | yes |
-| Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +40.8 ps (+5.2 ps; signoff-10: +35.4 ps) | yes, aim no |
-| Hold WNS at SS and FF, every revision | at least 0 | base, `dlt_eco` and `dlt_metal` +18.7 and +3.39 ps (signoff-11); signoff-10: base +26.0 and +8.34 ps, `dlt_eco` +26.0 and +8.34 ps, `dlt_metal` +25.6 and +8.56 ps (+17.9, +4.0) | yes |
-| Register skew at SS, own check | at most 51.4 ps (35 ps target stands) | 50.4 ps, 43.8 ps in sign-off (signoff-10: 54.4 ps, 48.5 ps) | yes, 35 ps no |
-| Hold buffers, all stages | at most 1,140, aim 1,069 | 1,006 (655, 346, 5) | yes |
-| Power at TT | at most 81.3 mW | 80.43 mW (80.5) | yes |
-| Clock network power at TT | at most 5.52 mW (4.19 mW row stands) | 5.40 mW (5.47; signoff-10: 5.36) | yes, 4.19 mW no |
-| Standard-cell area without spares | at most 6,470.28 um2 | 6,460.76 um2 (6,539.96 with the 79.20 um2 of spares) | yes |
-| Spare cells | count, mix and spacing as derived, spread check passing | 854 cells (2.2%), 56 groups, 14 flops. Spread check passes on the placed block, the final base and `dlt_eco` | yes |
+| Hint drops with `hint_ready` at 1 | none (*Deneb-DLT interface*, section Write-back) | 0 in every case of run `hint_drops`, including scan ops delayed by a held flush port (10 drops at 5e07f32) | yes |
+| Flow's final timing against sign-off's, base, SS and FF | same port reference pin, worst setup and hold within 1 ps in sign-off's modes | `func`: same pins, setup +44.04 ps, hold +10.45 ps at SS and +10.39 ps at FF in both. `shift`: the flow reads hold 7.35 ps at SS and 11.86 ps at FF against sign-off's 10.45 and 10.39 | `func` yes, `shift` no |
+| Repeat of placement and tree stage at `THREADS=8` | the same database | the same MD5 with build paths of 26 and 62 characters (rep-8, rep-9 at 18650d2); not repeated for b247fe1 | yes |
+| Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +44.0 ps (+40.8) | yes, aim no |
+| Hold WNS at SS and FF, every revision | at least 0 | base and `dlt_eco` +10.45 and +10.39 ps, `dlt_metal` +9.95 and +6.90 ps (all three +18.7 and +3.39) | yes |
+| Register skew at SS, own check | at most 51.4 ps (35 ps target stands) | 46.6 ps, 43.0 ps in sign-off (50.4, 43.8) | yes, 35 ps no |
+| Hold buffers, all stages | at most 1,140, aim 1,069 | 767 (493 tree, 268 global route, 6 routed repair) (1,006) | yes |
+| Power at TT | at most 81.3 mW | 80.26 mW (80.43) | yes |
+| Clock network power at TT | at most 5.52 mW (4.19 mW row stands) | 5.24 mW (5.40) | yes, 4.19 mW no |
+| Standard-cell area without spares | at most 6,470.28 um2 | 6,425.48 um2, 6,505.73 with the 80.25 um2 of spares (6,460.76) | yes |
+| Spare cells | count, mix and spacing as derived, spread check passing | 868 cells (2.2%), 57 groups, 13 flops. Spread check passes on the placed block, the final base and `dlt_eco` | yes |
 | `dlt_metal` base layers, clock tree, ports, pins, outline | unchanged | frozen 5 of 5 items | yes |
-| `dlt_metal` function | patched bench passes on RTL and final netlist, cross-checks fail | 13 patched runs pass on the RTL and 12 in sign-off's gate simulation. The locked bench fails `hot_zero` on the final netlist and the patched bench fails `hints_off` on the base's | yes |
-| `dlt_metal` layers changed | recorded per layer (aim: nothing above M5) | recorded; changes on V5, M6, V6 and M7 as well as below (signoff-11, run metal-5; V5 and M6 in metal-4) | yes, aim no |
-| Throughput and eviction latency, base | unchanged | 1,774 and 2,000 per 1,000 cycles, 7 cycles | yes |
+| `dlt_metal` function | patched bench passes on RTL and final netlist, cross-checks fail | sign-off's bench and gate simulation pass with the patched bench. The locked bench fails `hot_zero` on the final netlist and the patched bench fails `hints_off` on the base's | yes |
+| `dlt_metal` layers changed | recorded per layer (aim: nothing above M5) | recorded; changes on V5, M6, V6 and M7 (7 nets) as well as below | yes, aim no |
+| `dlt_metal` setup WNS at SS | recorded (the base's margin is 30 ps) | +36.1 ps (+25.7) | yes |
+| Throughput and eviction latency, base | at least 1,000 sustained and 2,000 peak per 1,000 cycles, at most 9 cycles | 1,774 and 2,000, 7 cycles; three-bank build by hand 1,330 and 2,000, 7 cycles | yes |
 | Every locked limit: `dlt`, `dlt_eco`, `dlt_metal` | SIGNOFF PASS | PASS, PASS, PASS | yes |
 
 ## Release 1.2 against release 1.1
@@ -163,8 +158,8 @@ base, the ECO and the metal revision.
 ## What is closed and what is open
 
 Closed:
-- RTL of every unit at full size, and a testbench of twelve runs that catches all drawn mutants
-  at 100% line and branch coverage. The testbench is locked from release 1.0 on, and the macro
+- RTL of every unit at full size, and a testbench of twelve runs at 100% line and branch
+  coverage that catches every drawn mutant but one that no run can catch (listed under Open). The testbench is locked from release 1.0 on, and the macro
   clock gates of release 1.2 pass it unchanged.
 - The flow from synthesis to GDS with spare cell groups placed after global placement, scan
   stitched by location and reordered on the tree, a `clk` tree with its register clock gates
@@ -183,29 +178,27 @@ Closed:
   hint pin checks, and the metal revision's patch, cross-check and layer record checks.
 
 Open:
-- Release 1.3 is not released: `make release` has not run on the blocks of run signoff-11, whose
-  register skew trim brought the own check to 50.4 ps. Why signoff-10's routed clock wires read
-  3 ps later than signoff-8's with the same tree was not shown; the trim works on whatever the
-  routes give.
-- The register skew trim costs hold margin at FF: +3.39 ps in run signoff-11 against +8.34 ps, on
-  a scan hop into a delayed leaf, because routing every wire again after the repair moved it by
-  6.6 ps. Routing the whole block again moved the registers that the trim left alone by -5.4 to
-  +5.8 ps in run signoff-11, more than the 4.5 ps that the trim's 46 ps aim allows for.
+- Release 1.3 is deferred: `make release` has not run on the blocks of run signoff-12.
+- The register skew trim works on the routed wires, and routing every wire again after it moves
+  the registers by a few picoseconds (-5.4 to +5.8 ps for the registers that it left alone in run
+  signoff-11, not measured in run signoff-12). In run signoff-12 it delayed 4 leaves, from a
+  spread of 49.3 ps in the stage, and the final block reads 46.6 ps. Why one placement's routed
+  clock wires read a few picoseconds later than another's with the same tree was not shown.
 - Register skew (signoff/pending): the 35 ps target is missed in every release. Balancing on the
   global route's parasitics was not tried, and the routed trim takes only the early end.
 - Clock network power (signoff/pending): release 1.0's 4.19 mW is missed. The tree above the
   leaves takes the clock on every cycle.
-- The metal revision changes wires on V5 to M7 as well as on V1 to M5 (run metal-5; V5 and M6
-  in run metal-4), because the router moves a few changed nets up. Holding the upper layers needs
-  the held nets made special in a scratch session from the DEF, which was not tried. Its setup
-  slack at SS, +25.7 ps (run metal-5), is below the base's 30 ps margin, although it passes sign-off.
-- Both ECOs start a second session in most runs, because the detailed router finds a scan
-  enable pin without an access point (DRT-1231) that the edit did not touch.
+- The metal revision changes wires on V5 to M7 as well as on V1 to M5 (7 nets above M5 in run
+  metal-6), because the router moves a few changed nets up. Holding the upper layers needs the
+  held nets made special in a scratch session from the DEF, which was not tried.
+- Both ECOs started a second session in runs eco-8 and metal-4, because the detailed router found
+  a scan enable pin without an access point (DRT-1231) that the edit did not touch. In run
+  signoff-12 each routed in one session.
 - The flow's `shift` mode timing differs from sign-off's by a few ps (up to 6.6 ps in run
   signoff-8), because OpenSTA passes no clock through a clock gate whose test enable is held at
   1, while sign-off times those flops. Shift timing is judged with `scan_en` free by `make
-  shift-timing`. In run signoff-10 the flow read hold 20.31 ps at SS and 12.14 ps at FF against
-  sign-off's 25.97 and 8.34 ps.
+  shift-timing`. In run signoff-12 the flow read hold 7.35 ps at SS and 11.86 ps at FF against
+  sign-off's 10.45 and 10.39 ps.
 - The routed repair of the base still routes its rounds within one session, which the I/O ECO
   showed to keep the first round's violations. The repair left none in runs signoff-8 and
   signoff-9.
@@ -214,6 +207,13 @@ Open:
 - The scan shift simulation covers the shift only. Capture with `scan_en` at 0 is not simulated,
   so a flop whose scan enable is stuck at 1 still passes it, and its cell models carry no delay
   beyond the 10 ps on each flop output.
+- One drawn mutant survives in sign-off's control draw (survivor 100): bit 6 of the reset value of
+  a bank's scan op spacing count inverted. The count is read only after a scan op has loaded it,
+  and the reset also sets the flag that ends the spacing, so the reset value is never seen and no
+  run can catch this mutant. That is reasoning from the RTL; no tool proved the equivalence, and
+  the design is not changed to remove a mutant.
+- The three-bank build of the testbench (all twelve runs pass at b247fe1) was run by hand with
+  `NUM_BANKS` set to 3 in a copy of rtl/dlt.sv; no make target or CI step runs it.
 - Review findings D6 (a core reset must follow any scan test) and D9 (hops from early into late
   sibling leaves still take hold buffers) stand as rules and costs. Of the review of the spare
   cells and the metal revision, E3 stands, E5 is answered without a group that holds a whole
@@ -236,7 +236,7 @@ Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: model unit tests, `signoff` on the sources with the bench, mutants and coverage, the flow through placement, the floorplan, SLVT and four-state checks, and `signoff --early` on the placed block |
-| `make signoff` | Rebuilds the base to GDS and its views, then builds, signs off with `--record`, checks and writes the views of the base, the I/O ECO and the metal revision in three chains side by side, with one sign-off run at a time; 45 minutes after the base's final stage with `THREADS=8` (run signoff-10). An own check that fails and is listed in signoff/pending ends it as open rather than failed |
+| `make signoff` | Rebuilds the base to GDS and its views, then builds, signs off with `--record`, checks and writes the views of the base, the I/O ECO and the metal revision in three chains side by side, with one sign-off run at a time; 119 minutes from an empty build folder with `THREADS=8`, 44 of them after the base's final stage (run signoff-12). An own check that fails and is listed in signoff/pending ends it as open rather than failed |
 | `make release` | `signoff run --release` on the three revisions, one at a time, against the figures committed in runs/signoff.csv |
 | `make sim` | Builds the testbench and runs its twelve runs |
 | `make model` | Runs both Murphi models (minutes, outside CI) |
