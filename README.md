@@ -16,18 +16,12 @@ ring on the south edge. The routed picture with fill is [runs/route.png](runs/ro
 
 ## Status
 
-**The current design is signed off; release 1.3 is not released.** The last release is 1.2 in the
-table below.
+**The current design is not signed off.** Register skew (46.6 ps against its 35 ps target) and
+clock network power at TT (5.24 mW against 4.19 mW) miss their targets and stand in
+signoff/pending, while `dlt`, `dlt_eco` and `dlt_metal` each give SIGNOFF PASS in run signoff-12.
+Release 1.3 is not released; the last release is 1.2 in the table below.
 
-Commit b247fe1 mends a design fault: with `hint_ready` held at 1, hint records were dropped when
-two scan ops of one bank started a few cycles apart after a wait for flush room (or after a
-request kept pending in the cycle of its op, or the rotation's restart). Each bank now starts its
-scan ops at least 32 cycles times the bank count apart (*Deneb-DLT interface*, section Scan op).
-The locked testbench's run `hint_drops` holds this case. It failed on the RTL before the change
-(`HINT_DROPS` 10) and passes after it, with the other eleven runs, in the four-bank build
-(sign-off's bench) and in a three-bank build run by hand.
-
-Run signoff-12 built everything again from that commit: `make signoff THREADS=8` in a fresh clone
+Run signoff-12 built everything from commit b247fe1: `make signoff THREADS=8` in a fresh clone
 with an empty build folder and an empty HOME, only `PATH`, `FLOW_HOME` and `PYTHON_EXE` set. It
 took 119 minutes and exited 0, open on register skew against its 35 ps target (signoff/pending).
 
@@ -76,7 +70,7 @@ signoff-11's figure (commit 52d2d89, before the scan op spacing) in brackets. Ru
 
 | Figure | Required | Result | Met |
 |---|---|---|---|
-| Hint drops with `hint_ready` at 1 | none (*Deneb-DLT interface*, section Write-back) | 0 in every case of run `hint_drops`, including scan ops delayed by a held flush port (10 drops at 5e07f32) | yes |
+| Hint drops with `hint_ready` at 1 | none (*Deneb-DLT interface*, section Write-back) | 0 in every case of run `hint_drops`, including scan ops delayed by a held flush port | yes |
 | Flow's final timing against sign-off's, base, SS and FF | same port reference pin, worst setup and hold within 1 ps in sign-off's modes | `func`: same pins, setup +44.04 ps, hold +10.45 ps at SS and +10.39 ps at FF in both. `shift`: the flow reads hold 7.35 ps at SS and 11.86 ps at FF against sign-off's 10.45 and 10.39 | `func` yes, `shift` no |
 | Repeat of placement and tree stage at `THREADS=8` | the same database | the same MD5 with build paths of 26 and 62 characters (rep-8, rep-9 at 18650d2); not repeated for b247fe1 | yes |
 | Setup WNS at SS, base | at least +30 ps, aim +47.2 ps | +44.0 ps (+40.8) | yes, aim no |
