@@ -308,7 +308,7 @@ eco-budget: $(BUILD)/6_final.gds
 	@grep "^eco budget:" $(LOGS)/eco_budget_900.log
 
 # Continuous integration
-ci: model-test function metal-sim metal-cross place floorplan-check spare-spread vt-share four-state early
+ci: model-test function sim-three sim-three-mutant metal-sim metal-cross place floorplan-check spare-spread vt-share four-state early
 
 # Release bars of the three revisions, one run at a time, against the figures committed in
 # runs/signoff.csv

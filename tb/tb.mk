@@ -18,7 +18,7 @@ TB_SOURCES := tb/dlt_tb_model_pkg.sv tb/dlt_tb.sv
 # Verilator's own trailer follows $finish, so the verdict is the last line before it.
 TB_VERDICT = sed -n '/^- .*Verilog \$$finish/q;/^- S i m u l/q;p' $(TB_LOGS)/$$run.log | tail -n 1
 
-.PHONY: sim sim-one sim-build
+.PHONY: sim sim-one sim-build sim-three sim-three-mutant
 
 sim-build: $(TB_BIN)
 
@@ -52,5 +52,15 @@ sim-one: $(TB_BIN)
 	@mkdir -p $(TB_LOGS)
 	@run=$(RUN); $(TB_BIN) +test=$$run +period_ns=$(TB_PERIOD_NS) 2>&1 | tee $(TB_LOGS)/$$run.log; \
 	test "$$($(TB_VERDICT))" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(TB_LOGS)/$$run.log
+
+# The twelve runs on a three-bank build: a copy of rtl/ with the default of NUM_BANKS set to 3
+sim-three:
+	BUILD_DIR=$(TB_DIR)_three tests/three_banks/run
+
+# The same runs on a three-bank copy whose page residue takes one bit of each base-4 digit,
+# which must fail with flushes of pages that no write set
+sim-three-mutant:
+	BUILD_DIR=$(TB_DIR)_three_mutant tests/three_banks/run --mutant tests/cases/mutant_ingress_mod3.sed \
+	  dlt_ingress_mod3.sv 'flush of page [0-9a-f]+ line [0-9]+, which no accepted write set'
 
 .DEFAULT_GOAL := $(TB_SAVED_GOAL)

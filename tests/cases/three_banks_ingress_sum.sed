@@ -1,0 +1,2 @@
+# Probe: the ingress residue sum loses one term of residue 0
+13s/ | (a\[2\] & b\[1\]);$/;/
