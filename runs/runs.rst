@@ -859,6 +859,28 @@ Sign-off runs on the sources and the placed database:
      - The twelve runs built by hand with the flags of tb/tb.mk
      - 12 of 12 pass. Sustained 1,330 and peak 2,000 events per 1,000 cycles, eviction latency
        7 cycles
+   * - bench-5
+     - d3f83c5
+     - ``make sim-three``: the twelve runs on a copy of rtl/ with the default of ``NUM_BANKS`` set
+       to 3 in dlt.sv, built by tests/three_banks/run with the flags of tb/tb.mk
+     - 12 of 12 pass, each reading three banks from STATUS. Sustained 1,330 and peak 2,000 events
+       per 1,000 cycles, eviction latency 7 cycles (as bench-4)
+   * - bench-6
+     - d3f83c5
+     - ``make sim-three-mutant``: the same runs with tests/cases/mutant_ingress_mod3.sed applied
+       to the copy (the page residue at the event ports takes one bit of each base-4 digit)
+     - Caught: 12 of 12 runs fail. The workload run reports a hint of page 000000f, which no
+       event had touched, then flushes of pages that no accepted write set
+   * - probe-1
+     - d3f83c5
+     - ``BUILD_DIR=build/probe_NAME tests/three_banks/run --mutant tests/cases/three_banks_NAME.sed
+       FILE '.'`` for six one-line cases of the three-bank logic: the page rebuild's bank test,
+       the residue of ``page[0]``, the digit map and the residue sum (dlt_bank_page.sv), the
+       ingress residue's digit 3 and one term of its sum (dlt_ingress_mod3.sv). Run by hand, not
+       in CI
+     - Each caught by 12 of 12 runs. The four page rebuild cases flush pages that no write set,
+       and the two ingress cases stop the event ports ("event ports stopped accepting"). Read
+       from the RTL, not traced: a residue with no bit set steers the event to no bank
    * - function-1
      - b247fe1
      - ``make function`` (lock, design, bench, mutants, coverage)

@@ -85,7 +85,7 @@ signoff-11's figure (commit 52d2d89, before the scan op spacing) in brackets. Ru
 | `dlt_metal` function | patched bench passes on RTL and final netlist, cross-checks fail | sign-off's bench and gate simulation pass with the patched bench. The locked bench fails `hot_zero` on the final netlist and the patched bench fails `hints_off` on the base's | yes |
 | `dlt_metal` layers changed | recorded per layer (aim: nothing above M5) | recorded; changes on V5, M6, V6 and M7 (7 nets) as well as below | yes, aim no |
 | `dlt_metal` setup WNS at SS | recorded (the base's margin is 30 ps) | +36.1 ps (+25.7) | yes |
-| Throughput and eviction latency, base | at least 1,000 sustained and 2,000 peak per 1,000 cycles, at most 9 cycles | 1,774 and 2,000, 7 cycles; three-bank build by hand 1,330 and 2,000, 7 cycles | yes |
+| Throughput and eviction latency, base | at least 1,000 sustained and 2,000 peak per 1,000 cycles, at most 9 cycles | 1,774 and 2,000, 7 cycles; three-bank build (`make sim-three`, run bench-5 at d3f83c5) 1,330 and 2,000, 7 cycles | yes |
 | Every locked limit: `dlt`, `dlt_eco`, `dlt_metal` | SIGNOFF PASS | PASS, PASS, PASS | yes |
 
 ## Release 1.2 against release 1.1
@@ -206,8 +206,12 @@ Open:
   and the reset also sets the flag that ends the spacing, so the reset value is never seen and no
   run can catch this mutant. That is reasoning from the RTL; no tool proved the equivalence, and
   the design is not changed to remove a mutant.
-- The three-bank build of the testbench (all twelve runs pass at b247fe1) was run by hand with
-  `NUM_BANKS` set to 3 in a copy of rtl/dlt.sv; no make target or CI step runs it.
+- The three-bank build is simulated only by `make sim-three` and `make sim-three-mutant` (both in
+  CI), on a copy of the RTL with the default of `NUM_BANKS` set to 3, since the bench may not
+  override parameters. Sign-off's bench, gate simulation, coverage and mutant draw judge the
+  four-bank build alone, and the flow has built three banks only to synthesis, at commit 0613085
+  (runs/cell_counts.rst). Beyond the residue fault of `make sim-three-mutant`, six one-line cases
+  of the three-bank page logic were run by hand (run probe-1), and the twelve runs caught each.
 - Review findings D6 (a core reset must follow any scan test) and D9 (hops from early into late
   sibling leaves still take hold buffers) stand as rules and costs. Of the review of the spare
   cells and the metal revision, E3 stands, E5 is answered without a group that holds a whole
@@ -229,10 +233,12 @@ Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of continuous integration: model unit tests, `signoff` on the sources with the bench, mutants and coverage, the flow through placement, the floorplan, SLVT and four-state checks, and `signoff --early` on the placed block |
+| `make ci` | The test command of continuous integration: model unit tests, `signoff` on the sources with the bench, mutants and coverage, the twelve runs on a three-bank build and on its residue mutant, the flow through placement, the floorplan, SLVT and four-state checks, and `signoff --early` on the placed block |
 | `make signoff` | Rebuilds the base to GDS and its views, then builds, signs off with `--record`, checks and writes the views of the base, the I/O ECO and the metal revision in three chains side by side, with one sign-off run at a time; 119 minutes from an empty build folder with `THREADS=8`, 44 of them after the base's final stage (run signoff-12). An own check that fails and is listed in signoff/pending ends it as open rather than failed |
 | `make release` | `signoff run --release` on the three revisions, one at a time, against the figures committed in runs/signoff.csv |
 | `make sim` | Builds the testbench and runs its twelve runs |
+| `make sim-three` | The twelve runs on a three-bank build: a copy of rtl/ with the default of `NUM_BANKS` set to 3 |
+| `make sim-three-mutant` | The same runs on a three-bank copy whose page residue at the event ports takes one bit of each base-4 digit (tests/cases/mutant_ingress_mod3.sed), which must fail |
 | `make model` | Runs both Murphi models (minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `fix`, `final`, `views` | The flow, one stage after the other, each saving a database in build/dlt |
 | `make eco`, `eco-checks`, `eco-signoff`, `eco-views` | The I/O ECO revision in build/dlt_eco, from the base's final database |
